@@ -542,9 +542,10 @@ with both high. Names are those of the top module's wires.
        ``weight_table[4*9*8-1:0]``, ``corr_table[64*10-1:0]``
    * - ``cax_chain``
      - context, emitter
-     - SRAM writes: ``density_we``, ``density_addr[7:0]``,
-       ``density_wdata[31:0]``; ``shot_we[1:0]``, ``shot_addr[7:0]``,
-       ``shot_wdata[63:0]``; the owner's read stalls in a cycle with a write
+     - SRAM writes: ``density_load``, ``density_load_address[7:0]``,
+       ``density_load_data[31:0]``; ``shot_load[1:0]`` (one bit a bank),
+       ``shot_load_address[7:0]``, ``shot_load_data[63:0]``; the owner's
+       read of that memory waits in a cycle with a write
    * - ``cax_chain``
      - lookup, walker
      - ``tables_changed`` (a write into the shot table, directory, weights
