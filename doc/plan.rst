@@ -651,3 +651,5 @@ RTL, with the outputs tied low until the chains are stitched. Clock gates are
 the ICG cell, with ``SE`` on ``scan_en``. The flop tables, whose enables come
 from the load decoder, the lane pipelines, which idle on hits, and the
 placement queue are gated.
+
+.. include:: cache_protocol.rst

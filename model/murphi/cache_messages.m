@@ -11,9 +11,9 @@ const
   LOAD_LIMIT: 2;
   FLUSH_LIMIT: 1;
 
-  -- Planted fault: the emitter skips the hold of a hit on the entry of the
-  -- fill in progress.
-  PLANT_NO_HOLD: false;
+  -- Planted fault, 0 for none:
+  -- 1 the emitter does not hold a hit on the entry of the fill in progress
+  PLANT: 0;
 
 type
   set_t: 0..SET_COUNT-1;
@@ -69,7 +69,7 @@ var
   fill_key: key_t;
   fill_good: boolean;
 
-  -- dose banks, one record per entry; good means computed from the current tables
+  -- dose banks by entry (good: computed from the current tables)
   bank: array [entry_t] of bank_state;
   bank_key: array [entry_t] of key_t;
   bank_good: array [entry_t] of boolean;
@@ -106,7 +106,7 @@ end;
 procedure bank_fill_done(entry: entry_t; key: key_t; good: boolean);
 begin
   if bank[entry] != BANK_FILLING then
-    error "fill row for an entry that no fill owns";
+    error "last row written into an entry that no fill owns";
   end;
   bank[entry] := BANK_STABLE;
   bank_key[entry] := key;
@@ -194,7 +194,6 @@ begin
   flushes_left := FLUSH_LIMIT;
 end;
 
--- walker: new reference
 rule "walker decodes a reference"
   !reference_clean
 ==>
@@ -202,7 +201,6 @@ begin
   reference_clean := true;
 end;
 
--- context: lookup message
 ruleset key: key_t do
   rule "context sends lookup"
     lookup_count < CONTEXT_DEPTH & in_flight < IN_FLIGHT_LIMIT
@@ -217,7 +215,7 @@ ruleset key: key_t do
   end;
 end;
 
--- lookup: decision, with allocate on a miss
+-- decision, and allocation on a miss
 rule "lookup decides"
   lookup_count > 0 & queue_count < QUEUE_DEPTH
 ==>
@@ -271,7 +269,7 @@ begin
   queue_count := queue_count + 1;
 end;
 
--- emitter: a miss starts its fill; only one fill runs at a time
+-- A miss starts its fill only when no other fill runs.
 rule "emitter starts fill"
   queue_count > 0 & queue[0].kind = ALLOCATE & lanes = LANES_IDLE
 ==>
@@ -284,10 +282,10 @@ begin
   emit(head.order);
 end;
 
--- emitter: a hit reads its entry, held while the fill in progress owns it
+-- A hit waits while the fill in progress owns its entry.
 rule "emitter reads hit"
   queue_count > 0 & queue[0].kind = HIT
-  & (PLANT_NO_HOLD | lanes = LANES_IDLE | fill_entry != queue[0].entry)
+  & (PLANT = 1 | lanes = LANES_IDLE | fill_entry != queue[0].entry)
 ==>
 var
   head: queued_message;
@@ -298,7 +296,6 @@ begin
   emit(head.order);
 end;
 
--- lanes: last row written
 rule "lanes finish fill"
   lanes = LANES_FILLING
 ==>
@@ -310,7 +307,7 @@ begin
   fill_good := false;
 end;
 
--- chain: a table load invalidates every entry and makes undecided placements stale
+-- A table load invalidates every entry and makes undecided placements stale.
 rule "invalidate by load"
   loads_left > 0
 ==>
@@ -339,7 +336,6 @@ begin
   end;
 end;
 
--- control: flush
 rule "invalidate by flush"
   flushes_left > 0
 ==>

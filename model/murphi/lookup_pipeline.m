@@ -4,14 +4,13 @@ const
   SET_COUNT: 2;
   WAY_COUNT: 2;
   ENTRY_COUNT: 4;
-  KEY_COUNT: 4;
+  KEY_COUNT: 3;
   IN_FLIGHT_LIMIT: 5;
   LOAD_LIMIT: 1;
-  FLUSH_LIMIT: 1;
 
   -- Planted faults, 0 for none:
-  -- 1 the read stage misses the allocation of the cycle before (no last-allocation bypass)
-  -- 2 the register stage misses the allocation of the same cycle (no decision bypass)
+  -- 1 no merge of the allocation of the cycle before into the read stage's tags
+  -- 2 no merge of the allocation of the same cycle into the decision stage's tags
   -- 3 the emitter does not hold a hit on the entry of the fill in progress
   PLANT: 0;
 
@@ -92,12 +91,11 @@ var
   bank_good: array [entry_t] of boolean;
 
   loads_left: 0..LOAD_LIMIT;
-  flushes_left: 0..FLUSH_LIMIT;
 
--- keys 0 to 2 share set 0, key 3 has set 1 to itself
+-- keys 0 and 1 share set 0, key 2 has set 1 to itself
 function set_of(key: key_t): set_t;
 begin
-  if key = 3 then
+  if key = 2 then
     return 1;
   end;
   return 0;
@@ -108,6 +106,7 @@ begin
   return set * WAY_COUNT + way;
 end;
 
+-- the queue head is being emitted, every later placement moves up one
 procedure retire_order();
 begin
   if context_valid then
@@ -125,7 +124,7 @@ begin
   in_flight := in_flight - 1;
 end;
 
-procedure make_unclean();
+procedure mark_unclean();
 begin
   reference_clean := false;
   if context_valid then
@@ -188,7 +187,6 @@ begin
   end;
   undefine bank_key;
   loads_left := LOAD_LIMIT;
-  flushes_left := FLUSH_LIMIT;
 end;
 
 -- The walker starts a new reference, decoded against the current tables.
@@ -200,10 +198,11 @@ begin
   reference_clean := true;
 end;
 
-ruleset offer: offer_t; shot_ready: boolean; load: boolean; flush: boolean; finish: boolean do
+ruleset offer: offer_t; shot_ready: boolean; load: boolean; finish: boolean do
 rule "clock cycle"
-  (load -> loads_left > 0)
-  & (flush -> flushes_left > 0)
+  (offer < KEY_COUNT -> in_flight < IN_FLIGHT_LIMIT
+     & (!context_valid | !read_valid | !decide_valid | !head_valid | !slot_valid))
+  & (load -> loads_left > 0)
   & (finish -> fill_busy)
   & (!emitter_busy -> shot_ready)
 ==>
@@ -228,10 +227,7 @@ var
   hold_queue: boolean;
   pop: boolean;
   taken: queued;
-  clear_valid: boolean;
 begin
-  clear_valid := load | flush;
-
   -- stage control
   full := head_valid & slot_valid;
   decide_free := !decide_valid | !full;
@@ -284,7 +280,7 @@ begin
     undefine set;
   end;
 
-  -- tag data for the read stage, with both write-through paths
+  -- tag data into the decision stage, with both merges
   if read_valid & decide_free then
     for w: way_t do
       captured[w] := tag_read[w];
@@ -364,14 +360,14 @@ begin
     retire_order();
   end;
 
-  -- LRU and valid update, with the clear_valid winning over an allocation
+  -- LRU and valid update, with the clear by a load winning over an allocation
   if push then
     lru[set] := 1 - way;
   end;
   if allocate then
     valid[set][victim] := !decide.stale;
   end;
-  if clear_valid then
+  if load then
     for s: set_t do
       for w: way_t do
         valid[s][w] := false;
@@ -449,7 +445,7 @@ begin
 
   -- context register: the next placement, if offered
   if accept | !context_valid then
-    if offer < KEY_COUNT & in_flight < IN_FLIGHT_LIMIT then
+    if offer < KEY_COUNT then
       context.key := offer;
       context.stale := !reference_clean | load;
       context.clean := reference_clean;
@@ -464,13 +460,10 @@ begin
     context.stale := context.stale | load;
   end;
 
-  -- table load and flush
+  -- table load
   if load then
     loads_left := loads_left - 1;
-    make_unclean();
-  end;
-  if flush then
-    flushes_left := flushes_left - 1;
+    mark_unclean();
   end;
 end;
 end;
