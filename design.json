@@ -29,7 +29,20 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stall +case=workload+counts+window+reload +seed=1",
+      "+test=stall +case=r3+r2+load_traffic+chain +seed=2",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=chain",
+      "+test=cache",
+      "+test=load_traffic",
+      "+test=counts",
+      "+test=window",
+      "+test=reload",
+      "+test=registers"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cax_model.py",
