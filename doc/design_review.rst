@@ -1,0 +1,163 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who saw only the
+requirements and the plan. They worked concrete cases through it and reported
+faults that they could show. A second reading of the plan and the
+requirements later added cases S1 to S5. The table keeps each finding with its
+failing case, the fix that the specification and RTL now carry, and the test
+or run that covers it. Bench runs are named by their plusargs (``test=...``).
+
+Findings of the first review
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Hits on a 13-shot cell take seven beats from bank 0, so odd counts
+       give 1.86 shots a cycle instead of two.
+     - high
+     - The emitter packs shots across placements and references with a swap
+       between the beat halves, and the last shot of an odd cell has a copy
+       in the bank-1 padding slot (``pad_copy``).
+     - ``test=workload`` throughput part with 13-, 33- and 63-shot cells,
+       ``bench_hit_shots_per_kcycle`` at least 2000
+   * - R2
+     - In one set B misses into way 1, C into way 0, D into way 1 again and H
+       hits D's key in way 1. With one busy bit per entry H reads way 1 after
+       B's fill and before D's, and gets B's doses.
+     - high
+     - One fill at a time, in stream order, and a hit on the entry of the fill
+       in progress waits until its last row is written.
+     - Murphi pipeline model, ``test=cache`` R2 sequence
+   * - R3
+     - With the queue full a placement holds its registered tags for several
+       cycles. A placement to the same set decided later sees tags from before
+       an allocation and hits a stale key or allocates a duplicate.
+     - high
+     - Every allocation also writes its key into the tag data held by the read
+       and register stages when the set matches.
+     - Murphi pipeline model, ``test=cache`` R3 sequence with a full queue
+       and ``shot_tready`` held low
+   * - R4
+     - Registering the last window word at the end of cycle 7 puts
+       ``shot_tvalid`` in cycle 15 instead of 14.
+     - medium
+     - The first placement's tiles and first window address are computed in
+       cycle 1 from the registered beat.
+     - ``bench_hit_latency_cycles`` at most 16 from ``test=workload``
+   * - R5
+     - A core reset of one instance in a broadcast burst clears its chain
+       registers, so the instances east of it write a shifted tail.
+     - high
+     - The two chain register stages have no reset and always forward. Only
+       the decoder is reset, and it waits for the next header.
+     - ``test=chain`` core reset in mid-burst, chain latency assertion in
+       every run
+   * - R6
+     - One-sided resets leave the core's configuration different from the
+       registers: a fabric reset makes a spurious request edge, and a core
+       reset loses the configuration.
+     - high
+     - Four-phase handshake with capture on a rising request only, a held
+       data word without reset, and the whole configuration sent again
+       whenever the core is out of reset and unconfigured. ``ref_tready``
+       waits for it.
+     - ``test=core_reset`` and ``test=fabric_reset``, with an access in the
+       first cycle after each reset ends and a read-back of ``CORE_CONFIG``
+   * - R7
+     - ``ref_tready`` stays high for the rest of the cycle in which a core
+       reset takes effect, so the source retires a beat that is dropped.
+     - medium
+     - Superseded by S2: the reset is synchronized for assertion too, the port
+       registers clear one cycle before the logic behind them.
+     - ``test=core_reset``
+   * - R8
+     - A registered ``shot_tready`` tells the emitter of a taken beat one cycle
+       late, and AHB-Lite needs ``hreadyout`` in the first data-phase cycle.
+     - high
+     - ``shot_tready`` drives the output and skid register enables directly,
+       and the AHB address phase is decoded into the ``hreadyout`` register.
+     - ``test=stall`` with random ``shot_tready``, ``shot_tready`` paths in
+       the placement run's timing
+   * - R9
+     - Macro clock pins on a leaf next to the chain registers, and port
+       registers spread over the die, break the 30 ps windows.
+     - medium
+     - Each macro clock pin gets its own balanced buffer, never on a port
+       register's leaf.
+     - Clock tree script report and sign-off ``clocks`` (first full pass)
+   * - R10
+     - ``set_driving_cell`` on the clock adds about 25 ps to every arc of the
+       Liberty views.
+     - medium
+     - Each corner's view is written in its own session from an SDC without
+       ``set_driving_cell``.
+     - Boundary and abutment checks (first full pass)
+   * - R11
+     - Seven SRAMs fed along every M7 pin give a drop well under 1%, while the
+       chip grid adds its own.
+     - medium
+     - Drop is fed at the points where the chip's M8 straps cross the M7
+       pins, and the block aims at 2% of its 3%.
+     - Sign-off ``ir`` with those sources (first full pass)
+
+Cases of the second reading
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset alone the decoder ran with the reset stripe ID
+       before the configuration had been sent again, so it could take another
+       stripe's burst into its own tables.
+     - high
+     - The decoder stays off until the configuration has landed, then waits
+       for a header. A valid chain word in that interval sets
+       ``chain_early``.
+     - ``test=chain``
+   * - S2
+     - An asynchronously asserted reset gating ``ref_tready`` and
+       ``shot_tvalid`` changes them at any point of the cycle, into live
+       neighbours, and no timing check covers it.
+     - high
+     - Reset assertion is synchronized too. Port registers clear first and
+       the logic behind them one cycle later. No asynchronous gating remains.
+     - ``test=core_reset``, and the reset paths timed as synchronous paths
+   * - S3
+     - Rewriting one even shot also wrote its copy into bank 1 and destroyed
+       the odd shot beside it.
+     - high
+     - The bank-1 copy is written only for an even word with ``pad_copy``
+       set, which marks the last shot of an odd cell.
+     - ``test=reload``
+   * - S4
+     - A directory load during a reference let placements decoded with the
+       old entry allocate and fill after the invalidation, leaving wrong doses
+       valid for later references.
+     - medium
+     - Placements of a reference decoded before a table write are stale. They
+       never hit and leave their victim invalid.
+     - ``test=load_traffic``
+   * - S5
+     - With ``hreadyout`` high in reset, a write in the first cycle after a
+       fabric reset completes with OKAY and is lost.
+     - medium
+     - ``ahb_hreadyout`` is low from the cycle before the slave logic enters
+       reset until the cycle after it leaves.
+     - ``test=fabric_reset``
