@@ -316,7 +316,10 @@ module cax_emitter #(
   logic [1:0][5:0]  data_cell;
   logic [1:0]       data_last;
   logic [1:0][63:0] data_shot;
-  logic [1:0][127:0] data_dose_row;
+  // A dose row is held as sixteen bytes, so that a fill writes its byte by index. A
+  // variable +: write into a flat row becomes a select at a negative offset in the
+  // Verilog that Yosys writes, and Verilator reads that offset as zero.
+  logic [1:0][15:0][7:0] data_dose_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -360,7 +363,7 @@ module cax_emitter #(
         if (issue_dose_read[k]) begin
           data_dose_row[k] <= dose_read_data[k];
         end else if (fill_item[k]) begin
-          data_dose_row[k][8*fill_slot[3:0] +: 8] <= fill_dose[k];
+          data_dose_row[k][fill_slot[3:0]] <= fill_dose[k];
         end
       end
     end
@@ -552,7 +555,7 @@ module cax_emitter #(
     assign hit_shot[k][23:0] = data_x[k] + 24'(data_shot[k][15:0]);
     assign hit_shot[k][47:24] = data_y[k] + 24'(data_shot[k][31:16]);
     assign hit_shot[k][67:48] = data_shot[k][51:32];
-    assign hit_shot[k][75:68] = data_dose_row[k][8*data_byte[k] +: 8];
+    assign hit_shot[k][75:68] = data_dose_row[k][data_byte[k]];
     assign hit_shot[k][81:76] = data_cell[k];
     assign hit_shot[k][82] = data_last[k];
   end
