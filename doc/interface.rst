@@ -792,9 +792,10 @@ Requests and resets
      - The transfer is abandoned. When the core leaves reset, the slave sends
        the whole configuration as its registers then stand.
    * - A fabric reset during a configuration transfer
-     - The core ends with either its old configuration or the one being sent,
-       whole, and not with the reset values. It takes no further transfer
-       until software writes a configuration register.
+     - A transfer that has started always completes, so the core ends with
+       the configuration being sent, whole, and not with the reset values.
+       It takes no further transfer until software writes a configuration
+       register.
    * - A fabric reset during a snapshot
      - The core sends the error events of its last snapshot before the reset
        again after it, so none is lost. An event that had already set its

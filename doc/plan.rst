@@ -13,9 +13,9 @@ a beat. The chip arrays twelve copies of the hardened block in a row, joined
 west to east by the load chain, and each copy serves one stripe.
 
 This document is the block's specification. Ports and registers, and what
-happens when requests meet, are in the interface specification
-(``doc/interface.rst``). The Python reference model under ``model/`` follows
-this document bit for bit.
+happens when requests meet, are in the *Ercolano-CAX interface
+specification*. The Python reference model under ``model/`` follows this
+document bit for bit.
 
 Level, clocks, modes and resets
 ===============================
@@ -68,9 +68,22 @@ registers follow one cycle later. With ``test_mode`` high each synchronizer
 passes its reset port straight through, so the tester controls reset
 directly. The synchronizer flops are not scanned.
 
+A reset input must be held low for at least four cycles of its clock, and the
+clock must run while it is low. The port registers follow the reset input
+within five cycles of either edge. For example, when ``rst_n`` falls in
+cycle 0, the two synchronizer flops take it at the ends of cycles 0 and 1,
+and ``ref_tready`` is low from cycle 3. A synchronizer flop that resolves late
+adds one cycle.
+
 All other flops use a synchronous reset, or none, because no ASAP7 scan flop
 has an asynchronous reset. Tables in flops (directory, weights, correction)
 and the two chain register stages have no reset.
+
+At power-up both resets are asserted together. After their release the slave
+sees the core out of reset and unconfigured and sends its reset
+configuration, so the core starts disabled and its decoder takes stripe 0
+(and stripe 15) until ``STRIPE`` has been written and the transfer that
+carries it has landed.
 
 A reset of one domain alone:
 
@@ -81,17 +94,22 @@ A reset of one domain alone:
   correction table keep their contents. The chain register stages keep
   forwarding. The core's copy of the configuration returns to its reset
   values and the core counts itself unconfigured. The AHB-Lite slave keeps
-  answering. When the core leaves reset the slave sends the whole
-  configuration again. ``ref_tready`` stays low and the load decoder stays off
-  until that transfer has landed, and the decoder then waits for the next
-  header. A valid chain word that arrives while the decoder is off sets the
-  sticky error ``chain_early`` (it may belong to a burst that this stripe
-  would have taken).
+  answering, and while the core is in reset the registers that show the
+  core's own values read zero: ``STATUS`` bits 1 and 2, ``CORE_CONFIG``,
+  ``HITS``, ``MISSES`` and ``SHOTS``. When the core leaves reset the slave
+  sends the whole configuration again. ``ref_tready`` stays low and the load
+  decoder stays off until that transfer has landed, and the decoder then
+  waits for the next header. A valid chain word that arrives while the
+  decoder is off sets the sticky error ``chain_early``, whatever its stripe
+  field, because the core does not know its stripe before the configuration
+  has landed.
 * Fabric reset (``hresetn`` low, ``rst_n`` high): the AHB-Lite registers
   return to their reset values and ``ahb_hreadyout`` is low from the cycle
   before the slave logic enters reset until the cycle after it leaves. The
-  core keeps its last configuration and goes on working, and it takes no
-  transfer from the slave until software writes a configuration register.
+  core keeps its configuration and goes on working. A configuration transfer
+  that has started always completes, so the core ends with the configuration
+  it was being sent, never with the reset values. After that the core takes
+  no transfer from the slave until software writes a configuration register.
   Counter snapshots and error events resume once the slave is out of reset.
   Error events raised in the core while the slave is in reset are kept by the
   core and delivered afterwards.
@@ -167,7 +185,10 @@ Shot-table entry
 ----------------
 
 512 entries of 64 bits. Entry ``i`` lives in shot-table bank ``i mod 2`` at
-address ``i div 2``.
+address ``i div 2``. Shot ``s`` of a cell with base ``b`` is read from bank
+``s mod 2`` at address ``(b / 2 + s div 2) mod 256``, so a cell that runs past
+entry 511 wraps to slot 0 of each bank. A 6-shot cell with base 508, for
+example, has entries 508 to 511 and then 0 and 1.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +337,9 @@ A header payload holds the table in bits 63:60 and the start address in bits
 8:0. Each data word that follows is written at the current address, which
 then increments by one, modulo the table's size. A word with ``last`` set
 ends the burst, and the decoder waits for the next header. A header with
-``last`` set is an empty burst.
+``last`` set is an empty burst. A header that arrives while a burst is open
+ends that burst and starts its own. A data word that arrives with no burst
+open is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -339,15 +362,21 @@ ends the burst, and the decoder waits for the next header. A header with
      - bits 31:0
    * - 3
      - weights
-     - ``16 * c + t`` for class ``c`` and tap ``t``; taps 9 to 15 are not stored
+     - ``16 * c + t`` for class ``c`` and tap ``t``
      - bits 7:0
    * - 4
      - correction
      - 0 to 63
      - bits 9:0
 
-A burst for any other table is ignored and raises the sticky error
-``bad_table``.
+Weight words for taps 9 to 15 store nothing, but they still count as writes
+into the weights. Like any other weight word they raise ``tables_changed``,
+clear the valid bits of the dose cache and make the placements in flight
+stale.
+
+A header for any other table raises the sticky error ``bad_table``, also when
+it has ``last`` set. It ends any open burst and opens none, so the data words
+behind it are ignored.
 
 Shot-table writes go to the bank of the index: an odd index to bank 1, an even
 index to bank 0, and an even index whose ``pad_copy`` bit is set to bank 0 and
@@ -369,13 +398,36 @@ the beat, reads the directory entry of the cell once, and produces placements
 in order by adding the pitch. The directory entry read at decode serves every
 placement of that reference.
 
+The first placement of a reference is offered straight from the head of the
+skid buffer, with its directory entry read in the same cycle, so the context
+unit can take it in the cycle after the beat was accepted. The later
+placements come from a register that holds the position of the next one.
+This sets only the timing.
+
 Context
 -------
 
-For each placement the context unit computes the tiles, reads the four
-window words (one a cycle, so four cycles a placement), quantizes the taps,
-forms the key and its set index, and passes the placement to the lookup. The
-first placement of a reference sits at the origin, so its tiles and first
+For each placement the context unit computes its tiles in one stage, from the
+placement position and the window origin. It then reads four window words,
+one a cycle: first the word that holds the placement's own tile, then the
+word beside it in x, the word beside it in y, and the diagonal word. A word
+outside the window is read like any other, at the address that the low four
+bits of its word row and column give, and its taps are zeroed afterwards. The
+unit quantizes the taps, forms the key and its set index, and passes the
+placement to the lookup.
+
+As an example, a placement in tile (5, 8) lies in word row 4 and word column
+2 and reads word 66 first. Tile column 5 is odd, so its neighbour 6 is in
+word column 3 (word 67). Tile row 8 is even, so its neighbour 7 is in word
+row 3 (word 50). The diagonal is word 51.
+
+The unit takes a new placement only when the one before has issued its last
+read and the key register is free, so the placements of a reference follow
+one every four cycles at best. A chain write into the density window takes
+the SRAM port, and the read due in that cycle waits one cycle. Both rules
+set only the timing.
+
+The first placement of a reference sits at the origin, so its tiles and first
 window address are computed in cycle 1 straight from the registered beat.
 
 Lookup and dose cache
@@ -398,14 +450,19 @@ in placement order:
   the directory, the weights or the correction table, or a flush from the
   control registers, clears every valid bit and leaves the LRU bits.
 * A placement whose reference was decoded before the most recent write into
-  the shot table, directory, weights or correction table is stale: it never
-  hits, it allocates as a miss, and it leaves its victim invalid. This keeps
-  doses computed from old tables out of the cache.
+  the shot table, directory, weights or correction table is stale. It never
+  hits and counts as a miss. It allocates like any miss, writing its key into
+  the victim's tag and pointing the LRU bit at the other way, but the
+  victim's valid bit stays clear. This keeps doses computed from old tables
+  out of the cache.
 
 Tags are read two cycles before the decision and registered. Every
 allocation also writes its key into the tag data held by the read and
 register stages when their set matches, however long those stages are held.
-The hit decision and the LRU and valid update close in one cycle.
+The hit decision and the LRU and valid update close in one cycle. The
+cycle-by-cycle rules (a valid clear that meets an allocation, the unused tag
+bits, the timing of the hit and miss counts) are given in *Dose cache
+protocol* below, section *Decisions*.
 
 The placement queue holds eight placements between the lookup and the
 emitter.
@@ -420,6 +477,31 @@ Lane ``k`` (``k`` = 0, 1) computes the doses of the shots that shot-table bank
 into dose bank ``k``. The dose of slot ``s`` of entry ``e`` lives in dose bank
 ``k``, row ``2e + (s div 16)``, byte ``s mod 16``. A partly filled row is
 written whole.
+
+Both lanes run for ``ceil(n/2)`` slots. For an odd ``n`` lane 1 therefore
+computes the dose of the pad copy, which the miss itself does not send but a
+later hit on the entry can read. Each lane is a pipeline of six stages on a
+gated clock that runs only while the emitter feeds it, and it gives the dose
+of a slot six enabled clocks after its inputs. The stages set only the
+timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - weights of the shot's class selected, nine products ``w[c][t] * q[t]``
+   * - 2
+     - three partial sums of three products each
+   * - 3
+     - final sum ``S``, index ``k = min(63, S >> 8)``
+   * - 4
+     - correction lookup ``C = corr[k]``
+   * - 5
+     - product ``B * C``
+   * - 6
+     - rounded half up and saturated to 255
 
 Emitter
 -------
@@ -447,10 +529,77 @@ timing, while the order and contents of the shots do not.
 
 On a hit the emitter reads both shot-table banks every cycle and one dose row
 per bank when a placement starts or crosses a row, and prefetches the next
-placement so that placements follow without a bubble. On a miss the lanes
-start when the emitter reaches the placement, and their doses flow to the
-output with the shot geometry. A hit on the entry of the fill in progress
-waits until that fill has written its last row.
+placement so that placements follow without a bubble. The SRAM addresses
+come straight from the queue head in the cycle in which ``queue_valid`` is
+high, so a placement decided in cycle 10 is read in cycle 11. This affects
+only the timing.
+
+On a miss the emitter reads the slots of the placement once, into the lanes,
+and the doses flow to the output with the shot geometry as the lanes deliver
+them. Misses are serialized. After a missing placement nothing, hit or miss,
+is read until the last dose row of its fill has been written, so only one
+fill runs at a time and a hit on the entry being filled reads the new doses.
+A miss always starts in the aligned phase. A bank-1 shot that waits for
+shot 0 ahead of it goes out as a half beat, and the last shot of an odd
+missing placement goes out as a half beat as well. For example, a hit H of
+three shots, a miss M of five and a hit J of two leave in six beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Shot 0
+     - Shot 1
+   * - 0
+     - ``h0``
+     - ``h1``
+   * - 1
+     - ``h2`` (pad copy)
+     -
+   * - 2
+     - ``m0``
+     - ``m1``
+   * - 3
+     - ``m2``
+     - ``m3``
+   * - 4
+     - ``m4``
+     -
+   * - 5
+     - ``j0``
+     - ``j1``
+
+Beat 2 waits for the lanes, and beat 5 waits until M's last row is written.
+These rules change only the timing and the way shots share beats, never the
+order or contents of the shots.
+
+The whole emitter holds while its skid buffer is full. It also holds in the
+cycle of a chain write into either shot-table bank and in the cycle after,
+when the reads that the write displaced are repeated, so a shot-table word
+written during traffic costs two output cycles. Both holds are timing only.
+
+``count_shots`` is registered and pulses one cycle after the beat is taken.
+``emitter_busy`` stays high until the last beat has been taken, which keeps
+the core busy (``STATUS`` bit 2) until then.
+
+Load chain
+----------
+
+Every chain word is registered at the west edge and again at the east edge,
+and it leaves on ``chain_out`` two cycles after it arrived, whatever its value
+and whatever the core is doing. Neither register has a reset.
+
+The decoder looks at the word in the west register. It takes a word whose
+``valid`` bit is set and whose stripe is 15 or the stripe of the core's
+configuration, and it ignores every other word. It works whether or not
+``enable`` is set. It is off during a core reset and until the configuration
+has landed after it, as described under *Level, clocks, modes and resets*.
+
+A word decoded in one cycle becomes a write request in the next. For a word
+on ``chain_in`` in cycle ``c``, the write requests to the SRAM owners and
+``tables_changed`` are high in cycle ``c + 2``, and the flop tables hold the
+new word from cycle ``c + 3``. These cycles matter only for loads during
+traffic.
 
 Latency
 -------
@@ -503,6 +652,26 @@ first shot of a hit is valid in cycle 14 without backpressure. The budget is
      - emitter
      - ``shot_tvalid`` high
 
+The testbench run ``test=workload`` measured the following figures with
+``LANES`` = 2 and ``shot_tready`` held high. They are results of that run,
+not design rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Specification's limit
+   * - hit latency
+     - 14 cycles
+     - 16 cycles at most
+   * - hit throughput, cells of 12 to 64 shots
+     - 2,000 shots per kilocycle
+     - 2,000 at least
+   * - miss cost of a 64-shot placement
+     - 6 cycles
+     - 44 cycles at most
+
 Unit boundaries
 ===============
 
@@ -547,7 +716,7 @@ with both high. Names are those of the top module's wires.
        ``shot_load_address[7:0]``, ``shot_load_data[63:0]``; the owner's
        read of that memory waits in a cycle with a write
    * - ``cax_chain``
-     - lookup, walker
+     - walker, context, lookup
      - ``tables_changed`` (a write into the shot table, directory, weights
        or correction table)
    * - ``cax_cdc``
@@ -651,5 +820,322 @@ RTL, with the outputs tied low until the chains are stitched. Clock gates are
 the ICG cell, with ``SE`` on ``scan_en``. The flop tables, whose enables come
 from the load decoder, the lane pipelines, which idle on hits, and the
 placement queue are gated.
+
+Floorplan
+=========
+
+The floorplan follows the data flow from south to north. References and the
+AHB-Lite bus come in on the south edge. The walker and the context unit sit
+behind them beside the density window in the south-west corner, the AHB-Lite
+slave in the south-east, and the lookup around the tag pair. The lanes and
+the emitter fill the north half between the shot and dose banks, and the
+shots leave on the north edge. The load chain crosses from west to east
+between the density window and shot bank 0.
+
+Core size
+---------
+
+The floorplan script sizes the core from the synthesized netlist, so that
+standard cells and macros fill 56% of it, with the height 1.6 times the
+width. Each flop counts as the ``SDFH`` cell that replaces it right after the
+floorplan, so the 56% holds for the cells that are really placed. The width
+is rounded to whole sites (0.054 um) and the height to whole rows
+(0.270 um). The figures below are those of the run in the run record *Core
+size and the chain band*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - standard cells
+     - synthesized, flops as ``SDFH``
+     - 6,040 um²
+   * - macros
+     - seven SRAMs
+     - 5,033 um²
+   * - core area
+     - (6,040 + 5,033) / 0.56
+     - 19,773 um²
+   * - core width
+     - sqrt(19,773 / 1.6), 2,059 sites
+     - 111.186 um
+   * - core height
+     - 1.6 times the width, 659 rows
+     - 177.930 um
+   * - die
+     - core plus two rows (0.540 um) on every side
+     - 112.266 x 179.010 um
+
+The size follows the netlist, and the core height moves by about 0.8 um for
+every 100 um² of standard cells.
+
+Macros
+------
+
+The fakeram models have all their signal pins on the west edge, on M4, in
+orientation R0, so ``MY`` turns them east. Each macro faces the logic that
+uses it. They block M1 to M4 only, and signals cross over them on M5 to M7.
+Positions are lower-left corners in the run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Place (um)
+     - Orientation
+     - Pins face
+   * - ``u_dose0``
+     - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 0.540, 94.230
+     - ``MY``
+     - east
+   * - ``u_dose1``
+     - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 94.986, 94.230
+     - ``R0``
+     - west
+   * - ``u_shot0``
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 0.540, 51.570
+     - ``MY``
+     - east
+   * - ``u_shot1``
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 94.986, 51.570
+     - ``R0``
+     - west
+   * - ``u_density``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.00
+     - 0.540, 0.540
+     - ``MY``
+     - east
+   * - ``u_tag0``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 47.736, 30.780
+     - ``R0``
+     - west
+   * - ``u_tag1``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 56.106, 30.780
+     - ``MY``
+     - east
+
+The dose banks sit in the north corners, flush with the top and the sides.
+The shot banks sit below them with a gap of two rows (0.66 um after rounding)
+to keep the edge rails of the stacked macros apart. The density window takes
+the south-west corner. The tag register files stand back to back on the
+core's centre line, a quarter of the way up, with the lookup on both sides.
+
+Every macro has a placement keep-out of 4 um. The power grid's own halo
+around the macros is 2 um, inside the keep-out, so the rails reach the end of
+every row.
+
+Chain band
+----------
+
+The chain band is the gap on the west edge between the top of ``u_density``
+(y = 42.540 um) and the bottom of ``u_shot0`` (y = 51.570 um), which is
+9.03 um high. The 71 ``chain_in`` pins are on M4, two tracks (0.096 um)
+apart, so they need about 6.8 um and leave about 1.1 um at each end of the
+band. ``chain_out`` uses the same heights on the east edge, so abutted copies
+line up bit for bit.
+
+At the west edge the keep-outs of the two macros leave three rows of the band
+(y = 46.71 to 47.52 um) for cells. East of x = 12.9 um, the end of
+``u_density``'s keep-out, the band is open below, and east of x = 21.3 um,
+the end of ``u_shot0``'s, it is open above as well. The west chain registers
+are placed there. The platform's default keep-out of 10 um would close the
+band up to x = 27.3 um.
+
+The band is narrow. Its height moves one for one with the core height, so a
+netlist about 270 um² (4.5%) smaller would leave less than the 6.8 um that
+the pins need. The pin script stops with an error in that case.
+
+Pins
+----
+
+The pins of each group are spread evenly over their span, a whole number of
+tracks apart. Spans and spacings are from the run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span (um)
+     - Spacing
+   * - west
+     - ``chain_in``
+     - M4
+     - y = 42.54 to 51.57, the chain band
+     - 2 tracks, 0.096 um
+   * - east
+     - ``chain_out``
+     - M4
+     - the heights of ``chain_in``
+     - 2 tracks, 0.096 um
+   * - north, west half
+     - ``shot_tdata[95:0]``, ``shot_tkeep[11:0]``
+     - M5
+     - x = 21.3 to 53.1
+     - 6 tracks, 0.288 um
+   * - north, centre
+     - ``shot_tlast``, ``shot_tvalid``, ``shot_tready``
+     - M5
+     - x = 53.1 to 59.1
+     - about 2 um
+   * - north, east half
+     - ``shot_tdata[191:96]``, ``shot_tkeep[23:12]``
+     - M5
+     - x = 59.1 to 91.0
+     - 6 tracks, 0.288 um
+   * - south, west
+     - ``ref_*``
+     - M5
+     - x = 12.9 to 44.1
+     - 5 tracks, 0.240 um
+   * - south, centre
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - M5
+     - x = 44.1 to 68.1
+     - 1.2 um
+   * - south, east
+     - ``hclk``, ``hresetn``, ``ahb_*``
+     - M5
+     - x = 68.1 to 107.7
+     - 9 tracks, 0.432 um
+
+The north spans stay 4 um clear of the dose banks, and shot 0 of each beat
+leaves on the west half of the north edge, shot 1 on the east half. The
+``ref_*`` span starts 4 um east of ``u_density``. Note that its 130 pins fill
+it closely, at 5.005 M5 tracks each, so a slightly narrower core packs them
+4 tracks (0.192 um) apart.
+
+Power grid and routing layers
+-----------------------------
+
+Signals route on M2 to M7. M8 and M9 are left to the chip's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, also over the macros
+     - 0.120
+     - 5.4
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical straps, the block's supply pins
+     - 0.544
+     - 10.8
+
+The rails connect to the M5 straps through a via stack from M2, and the
+macros' M4 supply pins connect to the M5 straps that cross them. The M6 to
+M7 vias are placed at a cut pitch of 0.08 um, because the cut arrays that
+the grid generator makes by default stand 34 nm apart and the DRC deck wants
+45 nm.
+
+Clock tree
+==========
+
+The ``clk`` tree starts at the clock pin in the middle of the south edge and
+reaches the core's flops, about 7,150 of them, and nine macro clock pins:
+one on each fakeram and a read and a write clock on each tag register file,
+25 fF each. Its sinks span the whole core, up to 178 um north of the pin
+(the shot output registers) and 56 um to either side. The ``hclk`` tree
+reaches the AHB-Lite slave and the fabric side of the crossings, about 280
+flops. They are placed in the south-east behind the AHB-Lite pins, and the
+``hclk`` tree stays there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - ``clk`` insertion delay at SS
+     - 350 ps at most
+   * - ``clk`` skew at SS
+     - 80 ps at most
+   * - every port register (``ref_*``, ``shot_*``, chain, AHB-Lite)
+     - within 30 ps of its clock's mean arrival at the port registers, at
+       every corner
+   * - west and east chain registers
+     - within 30 ps of each other
+
+Each macro clock pin is driven by a buffer of its own, balanced against the
+registers, and never hangs on a leaf that also drives port registers. A
+25 fF pin would more than double the load of a typical leaf of about 15 fF
+and delay every register on it by roughly the whole 30 ps window at SS. The
+*Design review* covers this case as finding R9.
+
+The port registers need their own balancing because they lie at the four
+edges. The external delays of the interface specification are counted from
+the clock's mean arrival at the port registers, so a port register that is
+early on an input, or late on an output, loses that much of the time inside
+the block. With the setup uncertainty of 27 ps (``clk``) and 120 ps
+(``hclk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Inside, register at the mean
+     - Inside, register 30 ps off
+   * - ``ref_*``
+     - 455 ps
+     - 427 ps
+     - 397 ps
+   * - ``shot_*``
+     - 410 ps
+     - 472 ps
+     - 442 ps
+   * - ``chain_in``, ``chain_out``
+     - 320 ps
+     - 562 ps
+     - 532 ps
+   * - ``ahb_*``
+     - 1.6 ns
+     - 2,280 ps
+     - 2,250 ps
+
+Two abutted copies have the same tree, so across the seam an east chain
+register and its neighbour's west register differ by at most the 30 ps
+spread of the chain registers, plus whatever the chip's own tree adds
+between the two instances. On hold, the path from an east chain register
+through the seam to the neighbour's west register must therefore be longer
+than the flop's hold time at FF by at least 38 ps, the 30 ps spread plus the
+8 ps hold uncertainty.
+
+Inside the block, 80 ps of skew and 27 ps of uncertainty leave 802 ps of the
+909 ps cycle for the worst pair of registers, so a stage of about 600 ps of
+logic keeps some 200 ps for clock-to-output, setup and wires. The insertion
+limit also bounds the cost of on-chip variation. With sign-off's derate of
+5% either way, two clock paths of 350 ps that share nothing can differ by
+about 35 ps.
 
 .. include:: cache_protocol.rst
