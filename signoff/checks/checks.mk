@@ -1,0 +1,77 @@
+# Own checks beside signoff: scan shift, reset, clock tree, SLVT share, view boundary and abutment
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_RESULTS ?= build/flow/results/asap7/ercolano/base
+CHECKS_WORK ?= build/checks
+
+# Inputs. The defaults are the routed block; earlier databases can be named on the command line, for
+# example 'make check-clock CLOCK_ODB=$(CHECKS_RESULTS)/4_cts.odb'.
+SCAN_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+RESET_NETLIST ?=
+CLOCK_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+SLVT_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+BOUNDARY_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+VIEW_LIB_PATTERN ?= build/views/ercolano_%s.lib
+
+CHECKS_TOP := $(firstword $(MAKEFILE_LIST))
+CHECK_OPENROAD := openroad -exit -no_init -threads 4
+CHECK_STA := sta -no_init -exit
+
+.PHONY: own-checks check-scan check-reset check-clock check-slvt check-boundary check-abutment
+
+# Each check prints its PASS, FAIL and NOTE lines and keeps its full log in $(CHECKS_WORK). A script that
+# stops without a verdict counts as a failure.
+check-scan:
+	@mkdir -p $(CHECKS_WORK)/scan
+	@python3 signoff/checks/scan_shift.py $(SCAN_ODB) --work $(CHECKS_WORK)/scan --flow-home $(FLOW_HOME)
+
+check-reset:
+	@mkdir -p $(CHECKS_WORK)/reset
+	@python3 signoff/checks/reset_check.py --work $(CHECKS_WORK)/reset --flow-home $(FLOW_HOME) \
+		$(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
+
+check-clock:
+	@mkdir -p $(CHECKS_WORK)/clock; status=0; \
+	for corner in SS FF; do \
+		log=$(CHECKS_WORK)/clock/clock_$$corner.log; \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+			$(CHECK_OPENROAD) signoff/checks/clock_check.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|NOTE) ' $$log; \
+		grep -qE '^(PASS|FAIL) clock at' $$log || { echo "FAIL clock at $$corner: the script stopped, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+check-slvt:
+	@mkdir -p $(CHECKS_WORK); log=$(CHECKS_WORK)/slvt.log; \
+	SLVT_ODB=$(SLVT_ODB) $(CHECK_OPENROAD) signoff/checks/slvt_share.tcl > $$log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL SLVT share: the script stopped, see $$log"; status=1; }; \
+	exit $$status
+
+check-boundary:
+	@mkdir -p $(CHECKS_WORK)/boundary; log=$(CHECKS_WORK)/boundary/boundary.log; \
+	BOUNDARY_ODB=$(BOUNDARY_ODB) VIEW_LIB_PATTERN=$(VIEW_LIB_PATTERN) BOUNDARY_WORK=$(CHECKS_WORK)/boundary \
+		FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) signoff/checks/boundary_check.tcl > $$log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE|  )' $$log; \
+	grep -qE '^(PASS|FAIL) boundary' $$log || { echo "FAIL boundary: the script stopped, see $$log"; status=1; }; \
+	exit $$status
+
+check-abutment:
+	@mkdir -p $(CHECKS_WORK)/abutment; status=0; \
+	for corner in SS FF; do \
+		log=$(CHECKS_WORK)/abutment/abutment_$$corner.log; \
+		ABUTMENT_CORNER=$$corner VIEW_LIB_PATTERN=$(VIEW_LIB_PATTERN) ABUTMENT_WORK=$(CHECKS_WORK)/abutment \
+			$(CHECK_STA) signoff/checks/abutment_check.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|NOTE) ' $$log; \
+		grep -qE '^(PASS|FAIL) abutment' $$log || { echo "FAIL abutment at $$corner: the script stopped, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# All of them, each run even when one before it failed, and a count at the end
+own-checks:
+	@passed=0; failed=0; \
+	for check in check-scan check-reset check-clock check-slvt check-boundary check-abutment; do \
+		if $(MAKE) --no-print-directory -f $(CHECKS_TOP) $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "own-checks: make $$check failed"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
