@@ -31,14 +31,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stall +case=workload+counts+window+reload +seed=1",
-      "+test=stall +case=r3+r2+load_traffic+chain +seed=2",
+      "+test=stall +case=workload+counts+window+reload+cells +seed=1",
+      "+test=stall +case=r3+r2+load_traffic+chain+lru +seed=2",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=chain",
       "+test=cache",
       "+test=load_traffic",
-      "+test=counts",
+      "+test=cases +case=counts+cells",
       "+test=window",
       "+test=reload",
       "+test=registers"

@@ -426,7 +426,10 @@ of a burst has entered ``chain_in`` gets the shots that the new tables give.
 A reference that is in flight while a word of the burst is written keeps its
 shot count, its order, the ``cell`` and ``last`` bits of its shots and the
 stream rules, but the position, size and dose of its shots are not
-specified.
+specified. The exception is a burst that writes into each table the words it
+already holds. Every shot then stays exactly as it would have been, because
+stale placements compute their doses again from the same tables, and only
+the timing changes.
 
 Control registers
 =================
@@ -593,7 +596,9 @@ events back to the slave as snapshots, one after another, so ``STATUS`` bit
 in the core shows in these registers, and a configuration transfer lands,
 within 64 ``hclk`` cycles. A testbench can use that as its time-out, and it
 should read the counters only after the output has drained and a fresh
-snapshot has arrived.
+snapshot has arrived. Each snapshot is taken in one core cycle, so
+``CORE_CONFIG`` always shows one configuration that the core has held, never
+fields from different moments.
 
 An error event sets its bit in ``ERRORS``, and the bit stays set until
 software writes 1 to it. ``STATUS`` bits 0 and 1 do not wait for a snapshot.

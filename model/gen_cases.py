@@ -848,6 +848,118 @@ def chain():
     case.write()
 
 
+def cells():
+    case = Case("cells", 1009)
+    rng = case.random
+    window = (0x180000, 0x280000)
+    shift = 5
+    case.configure(window[0], window[1], shift)
+    tiles = random_tiles(rng, 1, 255)
+    case.load(common_tables(rng, tiles))
+
+    # Every odd count is a cell of its own and its even neighbour below is a
+    # prefix of it, so three loads of the shot table hold every count once.
+    rounds = [[64], [], []]
+    space = [64, 0, 0]
+    for count in range(63, 0, -2):
+        emptiest = space.index(min(space))
+        rounds[emptiest].append(count)
+        space[emptiest] += count + 1
+    assert max(space) <= 512
+
+    # The directory is written whole each round, from a different start, so
+    # that the entry written last differs every time.
+    starts = [0, 22, 43]
+    covered = set()
+    for counts, start in zip(rounds, starts):
+        bases = layout(counts)
+        cells = [(base, random_cell(rng, count)) for base, count in zip(bases, counts)]
+        entries = []
+        for base, count in zip(bases, counts):
+            entries.append((base, count))
+            if count % 2 and count > 1:
+                entries.append((base, count - 1))
+        covered.update(count for _, count in entries)
+
+        # Two-shot cells at the even indices inside the others fill the rest
+        # of the directory, so that no two entries are the same.
+        for base, count in zip(bases, counts):
+            for offset in range(2, count - 1, 2):
+                if len(entries) < 64 and (base + offset, 2) not in entries:
+                    entries.append((base + offset, 2))
+        assert len(entries) == 64 and len(set(entries)) == 64
+        rng.shuffle(entries)
+
+        words = shot_bursts(cells)
+        # Data words after the last word of a burst write nothing.
+        words += [cax.chain_word(rng.getrandbits(64), STRIPE) for _ in range(2)]
+        order = [(start + index) % 64 for index in range(64)]
+        data = [cax.directory_entry(*entries[cell]) for cell in order]
+        words += cax.burst(cax.TABLE_DIRECTORY, start, data, STRIPE)
+        case.load(words)
+
+        # Each cell at a position whose key is alone in its set, so the second
+        # pass hits every entry that the first pass filled.
+        beats = []
+        used = set()
+        for cell in range(64):
+            while True:
+                x, y = position(window, shift, rng.randrange(1, 31), rng.randrange(1, 31), rng)
+                taps, _ = case.block.taps(x, y)
+                cache_set = cax.set_index(cax.make_key(cell, taps))
+                if cache_set not in used:
+                    used.add(cache_set)
+                    break
+            beats.append(cax.reference_beat(cell, x, y))
+        rng.shuffle(beats)
+        placements = case.send_refs(beats)
+        assert all(p.miss for p in placements)
+        rng.shuffle(beats)
+        placements = case.send_refs(beats)
+        assert not any(p.miss for p in placements)
+        case.drain()
+
+    assert covered == set(range(1, 65))
+    case.write()
+
+
+def lru():
+    case = Case("lru", 1010)
+    rng = case.random
+    window = (0x380000, 0x180000)
+    shift = 5
+    case.configure(window[0], window[1], shift)
+
+    shots = [2, 3, 1, 4]
+    bases = layout(shots)
+    tiles = random_tiles(rng, 1, 255)
+    words = common_tables(rng, tiles)
+    words += directory_burst({cell: (bases[cell], shots[cell]) for cell in range(len(shots))})
+    words += shot_bursts([(base, random_cell(rng, count)) for base, count in zip(bases, shots)])
+    case.load(words)
+
+    # Three keys of each set, one set after another. K0 and K1 fill both
+    # ways, a hit on K0 leaves K1 least recent, K2 evicts K1, K1 evicts K0
+    # and K0 evicts K2. A set whose LRU bit is wrong at any of the three
+    # evictions, or never changes, counts two hits instead of one.
+    found = keys_by_set(case.block, range(len(shots)), range(1, 31), range(1, 31), window, shift)
+    assert sorted(found) == list(range(64))
+    sets = list(range(64))
+    rng.shuffle(sets)
+    beats = []
+    for cache_set in sets:
+        keys = rng.sample(sorted(found[cache_set]), 3)
+        for index in (0, 1, 0, 2, 1, 0):
+            cell, x, y = found[cache_set][keys[index]]
+            beats.append(cax.reference_beat(cell, x, y))
+    placements = case.send_refs(beats)
+    ways = [(p.miss, p.entry & 1) for p in placements]
+    expected = [(True, 0), (True, 1), (False, 0), (True, 1), (True, 0), (True, 1)]
+    assert ways == expected * 64, ways
+    case.drain()
+    case.write()
+
+
 def main():
     workload()
     counts()
@@ -857,6 +969,8 @@ def main():
     reload()
     load_traffic()
     chain()
+    cells()
+    lru()
     return 0
 
 
