@@ -1,0 +1,70 @@
+# SRAM placement: data flows south to north, each macro with its pins toward the logic it serves
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [$core xMin]
+set core_bottom [$core yMin]
+set core_right [$core xMax]
+set core_top [$core yMax]
+set site_width [expr {round(0.054 * $dbu)}]
+set row_height [expr {round(0.270 * $dbu)}]
+
+proc macro_in {wrapper} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "${wrapper}\[./\]*u_macro" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro u_macro inside $wrapper"
+}
+
+# Lower-left corner on the site and row grid, rounded down
+proc place_on_grid {inst x y orient} {
+  upvar core_left core_left core_bottom core_bottom site_width site_width row_height row_height
+  set x [expr {$core_left + (($x - $core_left) / $site_width) * $site_width}]
+  set y [expr {$core_bottom + (($y - $core_bottom) / $row_height) * $row_height}]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# Macros by wrapper. The fakeram pins sit on the macro's west edge in R0, so MY turns them east.
+set dose0 [macro_in u_dose0]
+set dose1 [macro_in u_dose1]
+set shot0 [macro_in u_shot0]
+set shot1 [macro_in u_shot1]
+set density [macro_in u_density]
+set tag0 [macro_in u_tag0]
+set tag1 [macro_in u_tag1]
+
+# Dose banks in the north corners, flush with the top and the sides
+set dose_width [[$dose0 getMaster] getWidth]
+set dose_height [[$dose0 getMaster] getHeight]
+set top_row [expr {$core_bottom + (($core_top - $core_bottom - $dose_height) / $row_height) * $row_height}]
+place_on_grid $dose0 $core_left $top_row MY
+place_on_grid $dose1 [expr {$core_right - $dose_width}] $top_row R0
+
+# Shot banks right below, two rows apart so the macros' edge rails stay apart
+set shot_width [[$shot0 getMaster] getWidth]
+set shot_height [[$shot0 getMaster] getHeight]
+set shot_y [expr {$top_row - 2 * $row_height - $shot_height}]
+place_on_grid $shot0 $core_left $shot_y MY
+place_on_grid $shot1 [expr {$core_right - $shot_width}] $shot_y R0
+
+# Density window in the south-west corner, facing the context unit
+place_on_grid $density $core_left $core_bottom MY
+
+# Tag pair back to back around the centre of the south half, pins out to the lookup on both sides
+set tag_width [[$tag0 getMaster] getWidth]
+set tag_height [[$tag0 getMaster] getHeight]
+set centre_x [expr {($core_left + $core_right) / 2}]
+set tag_y [expr {$core_bottom + ($core_top - $core_bottom) / 4 - $tag_height / 2}]
+place_on_grid $tag0 [expr {$centre_x - $tag_width}] $tag_y R0
+place_on_grid $tag1 [expr {[[$tag0 getBBox] xMax] + $site_width - 1}] $tag_y MY
+
+foreach inst [list $dose0 $dose1 $shot0 $shot1 $density $tag0 $tag1] {
+  set box [$inst getBBox]
+  puts [format "Macro %-18s %-3s at %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
