@@ -25,7 +25,7 @@ foreach warning $warnings {
 }
 
 # Every endpoint timed. OpenSTA counts the first stage of a reset synchronizer as unconstrained, because
-# its only startpoint is the reset port, which has a set_max_delay and no clock; that bound times it.
+# its only startpoint is the reset port, which has no clock. The port's set_max_delay times it all the same.
 proc reset_port_behind {pin} {
   set net [[sta::sta_to_db_pin $pin] getNet]
   while {$net ne "NULL"} {
@@ -41,8 +41,9 @@ proc reset_port_behind {pin} {
   }
   return ""
 }
-# In shift mode OpenSTA passes no clock edge through a clock gate whose SE is held high, so the gated
-# registers look unclocked there; signoff's early run judges that mode's endpoints instead.
+
+# In shift mode OpenSTA passes no clock edge through a clock gate whose SE is held high, and the gated
+# registers look unclocked. Sign-off's early run judges that mode's endpoints instead.
 set endpoint_errors {}
 if {$::env(CHECK_MODE) ne "shift"} {
   set endpoint_errors [sta::check_timing_cmd 0 0 1 1 1 1 1]

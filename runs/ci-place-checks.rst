@@ -56,7 +56,7 @@ Floorplan check on a bad input
 
 ``flow/check_floorplan.tcl`` was run on a DEF of the globally placed block in
 which ``chain_out[5]`` had been moved from the east edge to the north edge
-(made in ``build/flowscratch``, read through ``CHECK_DEF``). It failed as it
+(a scratch copy under ``build/``, read through ``CHECK_DEF``). It failed as it
 should, with exit status 2::
 
   FAIL every port on its edge {chain_out[5] (north)}

@@ -42,7 +42,9 @@ The run logged::
   Scan swap: 7410 flops to SDFH, 20 synchronizer flops kept in 9 synchronizers
 
 The chain pins now sit two M4 tracks apart in the 9.0 um between the two
-macros on the west edge, and at the same heights on the east edge. The
+macros on the west edge, and at the same heights on the east edge. With the
+RTL as it stands now (6,006 um² with scan twins) the core is 110.970 by
+177.660 um and the gap 8.8 um. The
 band stays narrow: the core height moves by about 0.8 um for every 100 um²
 of standard cells, so a netlist about 270 um² (4.5%) smaller would leave
 less than the 6.8 um that the pins need. ``pins.tcl`` stops with an error

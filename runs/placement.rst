@@ -13,10 +13,8 @@ Results
 
 Timing was read with the sign-off mode files in front of the block's
 constraints, at SS with placement parasitics, ideal clocks, 5% OCV, 10% on
-the SRAMs and the full uncertainty. The flow itself times with ``scan_en``
-and ``test_mode`` free, without the case analysis of the mode files, and
-reports +12.6 ps for the same family of paths. Its repair therefore works
-with about 30 ps of margin against the functional mode.
+the SRAMs and the full uncertainty. The flow's own report, which leaves
+``scan_en`` and ``test_mode`` free, gives the same worst slack.
 
 .. list-table::
    :header-rows: 1
@@ -28,30 +26,30 @@ with about 30 ps of margin against the functional mode.
    * - utilization at the floorplan
      - 55.99%
    * - placed standard cells (taps aside)
-     - 41,421, of which 7,410 scan flops and 175 clock gates
+     - 41,453, of which 7,410 scan flops and 175 clock gates
    * - standard cell area (taps aside)
-     - 5,909 um²
+     - 5,908 um²
    * - SLVT share of placed cells
-     - 15.8% (6,545)
+     - 15.5% (6,428)
    * - setup WNS, TNS at SS, functional mode
-     - +43.2 ps, 0
-   * - the same, as the flow sees it
-     - +12.6 ps, 0
+     - +32.5 ps, 0
    * - hold WNS at FF, functional mode
-     - +0.18 ps (68 hold buffers)
+     - +0.02 ps (72 hold buffers)
    * - setup and hold WNS, shift mode
-     - +6,394 ps, +0.08 ps
+     - +6,386 ps, +0.02 ps
    * - scan chains
      - seven of 1,019 or 1,020 flops in ``clk``, one of 272 in ``hclk``
    * - ``signoff run --early``
      - SIGNOFF PARTIAL (lock, placement, exceptions, constrained, sdc pass)
 
-``make check-floorplan`` and ``make ci-place`` pass on this database.
+``make check-floorplan`` and ``make ci-place`` pass on this database. Runs
+with identical inputs have differed by up to 5 ps in the worst slack, and
+the synthesized area by 0.4 um², so figures within that spread are equal.
 
 Worst paths
 -----------
 
-All paths meet at placement. The five worst groups, each from one register
+All paths meet at placement. The worst groups, each from one register
 family to another:
 
 .. list-table::
@@ -61,48 +59,54 @@ family to another:
      - From
      - To
      - Between them
-   * - +43.2 ps
+   * - +32.5 ps
      - ``u_emitter/lane_weight_class``
      - ``u_lane[0].u_dose_lane/product``
-     - 266 ps of fan-out (SDFHx1, INVx4, BUFx6f to 10 loads, BUFx3 to 31),
-       then the 4:1 weight select and the 8 by 6 multiply (540 ps)
-   * - +80.7 ps
+     - 389 ps to reach the weight select (SDFHx1 106 ps, two inverters,
+       BUFx5 to 43 loads, the select's OA211 at 126 ps), then the 8 by 6
+       multiply (430 ps)
+   * - +63.9 ps
+     - ``u_lookup/queue_valid``
+     - ``u_lookup/read_pointer``, ``head_word``
+     - out to the emitter's take logic (five gates) and back into the
+       lookup, then BUFx10 to 67 loads and the queue read mux
+   * - +74.5 ps
+     - ``u_lookup/tag0_write_address`` (``decide_set``)
+     - ``u_lookup/decide_tag0``, ``lru``
+     - BUFx10 to 63 loads, the compare with ``read_set``, and BUFx5 to 60
+       loads into the merge of the allocated key
+   * - +79.0 ps
      - ``u_lane[0].u_dose_lane/partial``
      - ``u_lane[0].u_dose_lane/index``
      - the last adder of the 9-tap sum, the shift by 8 and the clamp to 63
-       (650 ps of MAJ, OA and OR gates)
-   * - +88.2 ps
-     - ``u_lookup/queue_valid``
-     - ``u_lookup/read_pointer``, ``head_word``
-     - through the emitter's take logic and back into the lookup, then a
-       fan-out of 53 to the queue read mux
-   * - +96.9 ps
-     - ``u_lookup/decide_key``
-     - ``u_lookup/valid0``, ``valid1``, ``lru``
-     - the 60-bit key compare (XNOR and AND tree, 280 ps), hit and victim,
-       and a fan-out of 29 to the valid update of the set
-   * - +99.3 ps
+   * - +82.2 ps
      - ``shot_tready`` (410 ps outside)
-     - ``u_emitter/shot_tdata``, ``skid_shot``
+     - ``u_emitter/shot_tdata``
      - the output register enables, fed straight from the port as the
        protocol requires
 
 The RTL causes, for the designers:
 
-* The lanes' weight select is driven by ``lane_weight_class`` in the
-  emitter, which sits in the north band (centre at y = 143 um) while both
-  lanes were placed near y = 72 to 80 um. One register bit selects 72 bits
-  of weights in each lane, so a third of the stage goes into buffering
-  before the multiply starts. A copy of the class register in each lane,
-  or the selected weights registered one stage earlier, would move that
-  fan-out out of the multiply stage.
+* ``lane_weight_class`` is the class field (bits 61:60) of the emitter's
+  registered shot-table word ``data_shot``, which sits in the north band
+  (centre at y = 144 um), while both lanes were placed near y = 72 to
+  79 um. Each class bit selects 72 bits of weights in its lane, so almost
+  half of the stage goes into wire and buffering before the multiply
+  starts. A copy of the class in each lane, registered there, or weights
+  selected one stage earlier, would move that fan-out out of the multiply
+  stage.
 * The placement queue's pointer update waits for the emitter's take
   decision, which depends on ``queue_valid`` again, a combinational round
   trip between two units. A registered take, or a read pointer that
   advances from the emitter's own registered state, would cut it.
-* The key compare and the valid, LRU and victim update in one cycle is the
-  specification's (requirement 4). It meets with 97 ps to spare, and it is
-  the path to watch when the clock tree adds skew.
+* The netlist names ``decide_set`` after the tag write address that it
+  drives. It fans out to 63 loads, is compared with ``read_set``, and the
+  match steers the merge of ``decide_key`` into all 60 bits of
+  ``next_tag0`` and ``next_tag1``. The set match could be registered when
+  the read stage is loaded, since both sets are known a cycle earlier.
+  Together with the one-cycle hit decision and LRU update, which the
+  specification requires, this is the lookup path to watch when the clock
+  tree adds skew.
 
 Layout
 ------
@@ -123,20 +127,20 @@ settled where the floorplan intended, apart from the lanes:
      - 37
      - 34
    * - ``u_lookup``
-     - 57
-     - 82
+     - 56
+     - 83
    * - ``u_lane[0]``
      - 71
      - 72
    * - ``u_lane[1]``
      - 77
-     - 80
+     - 79
    * - ``u_chain``
      - 50
-     - 79
+     - 80
    * - ``u_emitter``
      - 52
-     - 143
+     - 144
    * - ``u_cdc``, ``u_ahb``
      - 84 to 87
      - 5 to 11

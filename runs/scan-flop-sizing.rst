@@ -42,7 +42,9 @@ an SDFHx1. Two runs with the new list gave the same figure.
      - 5,909
 
 The change moved the placement more than it sped up any path, so we went
-back to the platform's ``SDF*``. A first reading of +43.2 ps with the new
-list was taken while the run was still writing its last database and is
-void. Sizing scan flops is better tried again after the clock tree, where
-the tree's skew, not the placer's spread, decides the worst paths.
+back to the platform's ``SDF*``. The next run with it gave +32.5 ps (see
+the placement record), within 5 ps of the first. A first reading of
++43.2 ps with the new list was taken while the run was still writing its
+last database and is void. Sizing scan flops is better tried again after
+the clock tree, where the tree's skew, not the placer's spread, decides the
+worst paths.
