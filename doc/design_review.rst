@@ -37,7 +37,8 @@ Findings of the first review
      - high
      - One fill at a time, in stream order, and a hit on the entry of the fill
        in progress waits until its last row is written.
-     - Murphi pipeline model, ``test=cache`` R2 sequence
+     - Murphi message and pipeline models (planted fault without the hold),
+       ``test=cache`` with the ``r2`` case
    * - R3
      - With the queue full a placement holds its registered tags for several
        cycles. A placement to the same set decided later sees tags from before
@@ -45,8 +46,9 @@ Findings of the first review
      - high
      - Every allocation also writes its key into the tag data held by the read
        and register stages when the set matches.
-     - Murphi pipeline model, ``test=cache`` R3 sequence with a full queue
-       and ``shot_tready`` held low
+     - Murphi pipeline model (planted faults without either merge),
+       ``test=cache`` with the ``r3`` case, a full queue and ``shot_tready``
+       held low
    * - R4
      - Registering the last window word at the end of cycle 7 puts
        ``shot_tvalid`` in cycle 15 instead of 14.
@@ -86,7 +88,7 @@ Findings of the first review
      - high
      - ``shot_tready`` drives the output and skid register enables directly,
        and the AHB address phase is decoded into the ``hreadyout`` register.
-     - ``test=stall`` with random ``shot_tready``, ``shot_tready`` paths in
+     - both ``test=stall`` runs with random ``shot_tready``, ``shot_tready`` paths in
        the placement run's timing
    * - R9
      - Macro clock pins on a leaf next to the chain registers, and port
@@ -161,3 +163,51 @@ Cases of the second reading
      - ``ahb_hreadyout`` is low from the cycle before the slave logic enters
        reset until the cycle after it leaves.
      - ``test=fabric_reset``
+
+Cases found by model checking
+=============================
+
+The two Murphi models of the dose cache (Dose cache protocol, section
+Counterexamples and bench tests) settled three details that the plan left
+open. Each planted fault gives a counterexample in ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Two placements of key K in consecutive cycles, cache empty. The first
+       allocates way 0 at the edge that registers the second's tags, so the
+       second misses K and puts it in way 1 as well.
+     - high
+     - The allocation of the decision cycle is merged into the tags being
+       registered.
+     - ``lookup_pipeline`` planted fault 2, ``test=cache`` held-stage
+       sequences
+   * - M2
+     - Three placements of key K in consecutive cycles. The first allocates
+       at the edge that reads the third's tags, and a read and a write of one
+       word at one edge return the old word, so the third misses K.
+     - high
+     - A register keeps the previous cycle's allocation and merges it too,
+       and a held read stage reads its set again every cycle.
+     - ``lookup_pipeline`` planted fault 1, ``test=cache`` held-stage
+       sequences
+   * - M3
+     - A placement hits the entry that the placement before it is filling,
+       and is emitted before the last row is written.
+     - high
+     - Same as R2. The emitter holds every placement after a miss until the
+       fill has written its last row.
+     - ``cache_messages`` planted fault 1, ``lookup_pipeline`` planted
+       fault 3, ``test=cache``
+
+Two sequences of ``test=cache`` that rest on the held stages (M1, M2) have
+not been seen to fail on a design without the merges, because the bench
+cannot tell from the ports which placements the held stages contain. The
+scratch bench of the lookup unit caught both removed merges.

@@ -69,8 +69,10 @@ layout, so the cell count after placement is the better figure.
      - 7,444
 
 The plan assumed about 48,000 cells and 7,000 um², so the block is about a
-fifth smaller than planned and well inside the specification's 96,000
-cells. Most of the area is the emitter's output and skid registers, the
+fifth smaller than planned. The sign-off limits give a planned size of
+96,000 cells, twice the 48,000 placed cells that the requirements name, so
+the size check allows up to 144,000 synthesized cells and does not hold the
+block to its intended size. We list that in ``signoff/pending``. Most of the area is the emitter's output and skid registers, the
 lookup's placement queue and tag bypass, the chain's flop tables
 (directory, weights, correction: 2,062 flops), and the two lanes'
 multipliers. The two lanes differ by 220 cells because synthesis keeps each
@@ -80,3 +82,13 @@ The counts come from the synthesized database
 (``build/flow/results/asap7/ercolano/base/1_synth.odb``), with each cell
 assigned to the unit that its instance name starts with. The SRAM wrappers
 hold only their macro.
+
+Lane count
+----------
+
+We keep ``LANES = 2``. One lane would remove one ``cax_lane`` (about 5,700
+cells and 640 um²) and leave about 37,400 cells, further from 48,000 than the
+43,151 of two lanes, and it would double the miss cost. A third lane cannot
+be fed, because the two single-port shot-table banks give two entries a
+cycle. The block therefore stays about 10% under the planned cell count
+after placement (41,453 placed cells). Nothing was added to reach the size.
