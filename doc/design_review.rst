@@ -210,4 +210,5 @@ open. Each planted fault gives a counterexample in ``make model``.
 Two sequences of ``test=cache`` that rest on the held stages (M1, M2) have
 not been seen to fail on a design without the merges, because the bench
 cannot tell from the ports which placements the held stages contain. The
-scratch bench of the lookup unit caught both removed merges.
+unit bench of the lookup, run while the unit was written and not kept in
+the repository, caught both removed merges.
