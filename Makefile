@@ -19,12 +19,17 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/ercolano.sdc
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 GLOBAL_INPUTS := flow/scan_stitch.tcl
+CTS_INPUTS := flow/cts.tcl flow/chain_east.tcl flow/cts_post.tcl flow/ercolano.sdc
+ROUTE_INPUTS := flow/route.tcl flow/route_post.tcl
+VIEWS_INPUTS := flow/views.tcl flow/views_liberty.tcl flow/func.sdc flow/ercolano.sdc
 
 PLACED_ODB := $(RESULTS)/3_place.odb
 GLOBAL_ODB := $(RESULTS)/3_3_place_gp.odb
+FINAL_ODB := $(RESULTS)/6_final.odb
+VIEWS := $(CURDIR)/build/views
 
 .PHONY: all synth floorplan global place ci-place early picture check-floorplan cases bench model ci \
-	cts route gds views signoff clean-flow FORCE
+	picture-routed cts route gds views signoff own-checks clean-flow FORCE
 
 all: place
 
@@ -49,6 +54,18 @@ $(STAMPS)/global.sum: $(STAMPS)/floorplan.done FORCE
 $(STAMPS)/place.sum: $(STAMPS)/global.done FORCE
 	$(call hash_inputs,$(STAMPS)/global.sum)
 
+$(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
+	$(call hash_inputs,$(STAMPS)/place.sum $(CTS_INPUTS))
+
+$(STAMPS)/route.sum: $(STAMPS)/cts.done FORCE
+	$(call hash_inputs,$(STAMPS)/cts.sum $(ROUTE_INPUTS))
+
+$(STAMPS)/gds.sum: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,$(STAMPS)/route.sum)
+
+$(STAMPS)/views.sum: $(STAMPS)/gds.done FORCE
+	$(call hash_inputs,$(STAMPS)/gds.sum $(VIEWS_INPUTS))
+
 # Synthesis
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(ORFS) clean_synth
@@ -72,10 +89,48 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(PLACED_ODB)
 	touch $@
 
+# Clock trees, SRAM clock buffers, gated branches balanced, then repair on the built tree
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# Global routing with repair, which stops short of detailed routing unless timing is nearly met, then
+# detailed routing, antenna check and filler cells
+$(STAMPS)/route.done: $(STAMPS)/route.sum
+	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, its SPEF and netlist, and the GDS streamed with the platform's layer map
+$(STAMPS)/gds.done: $(STAMPS)/gds.sum
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	touch $@
+
+# Hand-off views from the routed database, each Liberty corner in a session of its own
+$(STAMPS)/views.done: $(STAMPS)/views.sum
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	for corner in SS TT FF; do \
+		VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(FINAL_ODB) VIEWS_SPEF=$(RESULTS)/6_final.spef \
+			FLOW_HOME=$(FLOW_HOME) ERCOLANO_ROOT=$(CURDIR) \
+			openroad -exit -no_init -threads 4 flow/views_liberty.tcl > $(VIEWS)/liberty_$$corner.log 2>&1 || \
+			{ tail -20 $(VIEWS)/liberty_$$corner.log; exit 1; }; \
+	done
+	VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(FINAL_ODB) openroad -exit -no_init -threads 4 flow/views.tcl > $(VIEWS)/views.log 2>&1 || \
+		{ tail -20 $(VIEWS)/views.log; exit 1; }
+	cp $(RESULTS)/6_final.gds $(VIEWS)/ercolano.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/ercolano.spef
+	touch $@
+
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 global: $(STAMPS)/global.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+gds: $(STAMPS)/gds.done
+views: $(STAMPS)/views.done
 
 # What CI runs: the flow through global placement, then the constraint, macro and supply checks
 ci-place: global
@@ -87,9 +142,13 @@ EARLY_ODB ?= $(PLACED_ODB)
 early:
 	signoff run signoff/ercolano.toml --early $(EARLY_ODB) --out build/signoff-early
 
-# Picture of the placed block for runs/
+# Pictures of the placed and the routed block for runs/
 picture: place
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl
+
+picture-routed: gds
+	PICTURE_ODB=$(FINAL_ODB) PICTURE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl
 
 CHECK_ODB ?= $(PLACED_ODB)
@@ -115,9 +174,19 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-cts route gds views signoff:
-	@echo "make $@: this stage of the flow is not written yet"
-	@exit 1
+# Everything from a clean work folder to GDS and the views, then the whole sign-off run and the
+# project's own checks. Both run even when the other fails. It takes hours, so CI leaves it out.
+signoff:
+	rm -rf $(WORK) $(VIEWS)
+	$(MAKE) --no-print-directory gds views
+	@status=0; \
+	signoff run signoff/ercolano.toml --out build/signoff-full || status=1; \
+	if [ -f signoff/checks/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; \
+	else echo "make signoff: signoff/checks/checks.mk is missing, so the own checks did not run"; status=1; fi; \
+	exit $$status
+
+# The project's own checks beside sign-off: scan shift, reset, clock tree, SLVT share, views
+-include signoff/checks/checks.mk
 
 clean-flow:
 	rm -rf $(WORK)

@@ -77,6 +77,9 @@ result [expr {[$core dx] % $site_width == 0 && [$core dy] % $row_height == 0}] "
 
 # Macros: position and orientation as the floorplan table, with the signal pins facing the logic
 set halo [expr {round(4.0 * $dbu)}]
+# Macros sit up to one M4 track above the row grid, so that their pins are on tracks.
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set track_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
 set slack [expr {$row_height + $site_width}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set macros [dict create \
@@ -104,7 +107,7 @@ dict for {wrapper plan} $macros {
   }
   switch $height {
     top         { set ok [expr {$ok && [$core yMax] - [$box yMax] < $row_height}] }
-    bottom      { set ok [expr {$ok && [$box yMin] == [$core yMin]}] }
+    bottom      { set ok [expr {$ok && [$box yMin] - [$core yMin] < $track_pitch}] }
     below_dose0 { set ok [expr {$ok && [dict exists $boxes u_dose0] && [[dict get $boxes u_dose0] yMin] - [$box yMax] <= 3 * $row_height}] }
     below_dose1 { set ok [expr {$ok && [dict exists $boxes u_dose1] && [[dict get $boxes u_dose1] yMin] - [$box yMax] <= 3 * $row_height}] }
     south       { set ok [expr {$ok && ([$box yMin] + [$box yMax]) / 2 < ([$core yMin] + [$core yMax]) / 2}] }

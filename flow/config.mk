@@ -50,9 +50,21 @@ export PDN_TCL = $(ERCOLANO_ROOT)/flow/pdn.tcl
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(ERCOLANO_ROOT)/flow/scan_stitch.tcl
 
+# Slew repair aims 20% under the Liberty limit, because a net of 85 loads that the estimate put just under
+# 320 ps came out at 334 ps once extracted.
+export SLEW_MARGIN = 20
+
 # Clock tree and later repair
-export HOLD_SLACK_MARGIN = 20
+# SLVT clock buffers, and the stock repair after the tree replaced by our own hook, which reads the SDC
+# again on the built tree first. The hold margin covers the step from estimated to extracted wires.
+export PRE_CTS_TCL = $(ERCOLANO_ROOT)/flow/cts.tcl
+export POST_CTS_TCL = $(ERCOLANO_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(ERCOLANO_ROOT)/flow/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ERCOLANO_ROOT)/flow/route_post.tcl

@@ -96,6 +96,54 @@ if {$hung != 9} {
 global_connect
 detailed_placement
 
+# Long leaves split in two
+# The lookup's slot words are spread over the whole unit, and their gated subtrees end in leaves of nine
+# registers across 60 um. Such a leaf gave 62 ps of clock slew at TT against the 60 allowed. A leaf whose
+# registers span more than 30 um (half perimeter) gets a twin on the same parent net, and each buffer
+# drives the registers on its side of the median, from their centre.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set leaf_net [[$inst findITerm Y] getNet]
+  if {$leaf_net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [centre [[$iterm getInst] getBBox]] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 4 || [llength $sinks] != [llength [$leaf_net getITerms]] - 1} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 30 * [$block getDbUnitsPerMicron]} continue
+
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+  set twin_net [odb::dbNet_create $block "[$leaf_net getName]_split"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach sink [lrange $sorted $half end] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  foreach buffer [list $inst $twin] group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  incr split
+}
+puts "Split $split long clock leaves"
+global_connect
+detailed_placement
+
 # Gated branches against the free registers
 # The builder gives the big gated groups (the lookup's slots, the emitter's fill registers, the lanes)
 # shallower trees, which left them some 30 ps early at SS and turned thousands of scan hops into hold

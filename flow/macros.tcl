@@ -19,11 +19,34 @@ proc macro_in {wrapper} {
   error "no macro u_macro inside $wrapper"
 }
 
-# Lower-left corner on the site and row grid, rounded down
+# Lower-left corner on the site and row grid, rounded down, then moved onto the M4 tracks
+# The SRAM pins are 24 nm squares on M4, 12 nm off the macro's own 48 nm grid. From a row boundary they
+# land half a track off, and the router then can't reach some of them under the M5 straps (DRT-0255). So
+# the macro moves up by less than a track until every pin centre is on one, or down where it would pass
+# the core's top.
 proc place_on_grid {inst x y orient} {
-  upvar core_left core_left core_bottom core_bottom site_width site_width row_height row_height
+  upvar core_left core_left core_bottom core_bottom core_top core_top site_width site_width row_height row_height
   set x [expr {$core_left + (($x - $core_left) / $site_width) * $site_width}]
   set y [expr {$core_bottom + (($y - $core_bottom) / $row_height) * $row_height}]
+
+  set block [ord::get_db_block]
+  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  set off [expr {($y + $pin_y - [lindex $tracks 0]) % $pitch}]
+  if {$off} {
+    if {$y + $pitch - $off + [[$inst getMaster] getHeight] <= $core_top} {
+      set y [expr {$y + $pitch - $off}]
+    } else {
+      set y [expr {$y - $off}]
+    }
+  }
+
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM

@@ -17,20 +17,26 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
   read_liberty $library/$master.lib
 }
 
-# Functional constraints without set_driving_cell
-# The model writer would add the clock port's driver to every arc, about 25 ps at SS.
+# Functional constraints without set_driving_cell or set_load
+# The model writer would add the clock port's driver to every arc, about 25 ps at SS, and an output's
+# load to its delay on top of the table that the user indexes by load again.
 set constraints $views/constraints_$corner.sdc
 set copy [open $constraints w]
 foreach file [list $::env(ERCOLANO_ROOT)/flow/func.sdc $::env(ERCOLANO_ROOT)/flow/ercolano.sdc] {
   set source [open $file]
   foreach line [split [read $source] \n] {
-    if {![string match "set_driving_cell *" [string trim $line]]} { puts $copy $line }
+    set command [lindex [split [string trim $line]] 0]
+    if {$command ni {set_driving_cell set_load}} { puts $copy $line }
   }
   close $source
 }
 close $copy
 set ::clock_tree_built 1
 source $constraints
+
+# The model writer folds the SDC's OCV derates into every arc (5% more on each output at every corner),
+# and the top applies its own, so the view is written without them.
+unset_timing_derate
 read_spef $::env(VIEWS_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]

@@ -7,3 +7,8 @@ place-2,scan-flop-sizing.rst,detailed placement with repair,+37.0,0,+0.17,,,4146
 place-3,scan-flop-sizing.rst,detailed placement with repair,+12.6,0,+0.08,,,41421,5909,15.8,SDFL* barred so repair sizes SDFH (33 resized)
 place-4,scan-flop-sizing.rst,detailed placement with repair,+12.6,0,+0.08,,,41441,5909,15.5,same settings again and reverted afterwards
 place-5,placement.rst,detailed placement with repair,+32.5,0,+0.02,,,41453,5908,15.5,SDF* barred again and all placement checks pass
+cts-1,clock-tree.rst,clock tree (figures before repair),-158.2,-995.0,-44.2,,,,,,hold repair stopped after 6375 buffers at -25.7 ps; gated branches 30 ps early
+cts-2,clock-tree.rst,clock tree with repair,+8.9,0,+9.0,,,47647,6537,17.6,gated branches balanced (35 buffers); clock checks pass at SS and FF
+route-1,routing-macro-pins.rst,global routing; detailed routing stopped,+0.7,0,+10.0,0,,47780,6547,17.6,DRT-0255 on pins of u_density and u_shot0 half an M4 track off
+route-2,routing-macro-pins.rst,detailed routing (stopped by hand),+0.1,0,+10.0,0,1294,47792,6543,17.4,macros on M4 tracks; no DRT-0255; 1294 markers after the second iteration
+full-1,signoff-full.rst,GDS and sign-off,+10.7,0,+1.6,0,0,48024,6560,17.2,SIGNOFF FAIL: ir 3.62%; clock pin slew 62.2 ps at TT; 28 pins over 320 ps slew on one net; no record row

@@ -1,0 +1,130 @@
+First complete sign-off run
+===========================
+
+``make signoff`` rebuilt the block from a clean work folder (synthesis to
+GDS in 72 minutes on eight threads, about half of it in detailed routing),
+wrote the hand-off views and ran ``signoff run signoff/ercolano.toml --out
+build/signoff-full`` whole, which took seven minutes. The verdict was::
+
+  SIGNOFF FAIL ercolano (not signed off): 25 passed; failed: ir, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures by stage, as the flow sees them (both corners, ``scan_en`` and
+``test_mode`` free):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Overflow, markers
+     - Cells
+     - Cell area (um²)
+   * - placement
+     - +41.2 ps
+     - +0.10 ps
+     -
+     - 41,426
+     - 5,907
+   * - clock tree and repair
+     - +1.3 ps
+     - +9.7 ps
+     -
+     - 47,859
+     - 6,548
+   * - global routing and repair
+     - +1.3 ps
+     - +10.0 ps
+     - 0
+     - 48,024
+     - 6,560
+   * - detailed routing
+     -
+     -
+     - 12,261 after the first pass, 0 after the seventh
+     -
+     -
+   * - final (extracted)
+     - +6.5 ps
+     - +0.4 ps
+     -
+     - 48,024
+     - 6,560
+
+The tree took 1,295 buffers, 606 dummy loads, 35 buffers ahead of clock
+gates and 9 SRAM clock buffers, and repair added 4,460 hold buffers after
+the tree and 165 after global routing.
+
+Sign-off figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, functional mode, SS, TT, FF
+     - +10.7, +112.1, +167.2 ps
+   * - hold slack, functional mode, SS, TT, FF
+     - +15.7, +6.6, +1.6 ps
+   * - ``clk`` latency and skew at SS
+     - 256 ps, 35.9 ps
+   * - port register skew
+     - 21.1 ps
+   * - clock pin slew at TT
+     - 62.2 ps (limit 60)
+   * - placed cells, cell area, utilization
+     - 48,024, 6,560 um², 59.1%
+   * - wire length, vias
+     - 247.8 mm, 452,351
+   * - router and DRC markers
+     - 0 and 0 (18,173 markers of rules that stock blocks also break)
+   * - power at the workload
+     - 51.7 mW, of which 38.4 mW in the SRAMs
+   * - static IR drop
+     - 3.62% (VDD), 3.35% (VSS)
+
+Our own clock check on the routed block (``make check-clock``, with the
+flow's SPEF) gives 278 ps of insertion and 35.9 ps of skew at SS, the chain
+registers within 13.2 ps of each other, and every port register within
+8.8 ps of its clock's mean at SS and FF.
+
+What failed
+-----------
+
+``electrical``: 28 pins over the 320 ps slew limit at SS and TT, 39 at FF::
+
+  fail slew/func/SS: 28 pins over; worst u_emitter/_08874_/A 0.3336 ns (at most 0.32), u_emitter/_08875_/A1 0.3335 ns (at most 0.32)
+
+All of them hang on one net, ``u_emitter/net4886``, which has 85 loads on a
+``BUFx10`` that placement repair inserted. The flow's estimate put its slew
+just under the limit, and extraction just over. Slew repair now aims 20%
+under the limit (``SLEW_MARGIN = 20``).
+
+``clocks``: 16 clock pins at 62.2 ps of slew at TT, against 60::
+
+  fail slew/func/TT: 62.187 ps (at most 60), u_lookup/g_slot[1].word[71]$_DFF_P_/CLK; 16 of 7430 pins over
+
+The slot words of the lookup lie all over the unit, and the builder ends
+each gated slot subtree in leaves of nine registers spread over 50 to 64 um
+(31 leaves of the tree span more than 30 um). The post-tree hook now splits
+such a leaf in two, each half driven from its own centre.
+
+``ir``: 3.62% on VDD and 3.35% on VSS, both at ``u_tag1``, against 3%::
+
+  fail drop/VDD: 3.6197 % (at most 3), 22.8 mV at u_tag1/g_macro.u_macro (60.178, 44.736)
+
+The standard cells see at most 1.4% (8.6 mV, next to the register files).
+Each ``fakeregfile_64x64`` draws 6.1 mW by its Liberty view at the
+workload, and sign-off adds the 1.5 mW of the specification on top, so the
+pair of register files draws 15 mW at the centre of the block. Only one VDD
+and one VSS strap of the 5.4 um M5 grid cross ``u_tag1`` (two cross
+``u_tag0``, which reads 3.1%). A finer M5 grid over the register files
+would carry that current. It was not tried, because the grid is part of
+the floorplan and a change there needs another full run with DRC.
+
+``record``: ``runs/signoff.csv`` had no row yet. It is written by a run with
+``--record``.
+
+The electrical and clock fixes are checked by the next full run. The IR
+drop stands in ``signoff/pending`` with its figure and cause.
