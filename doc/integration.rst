@@ -165,8 +165,8 @@ as many as fit inside the core (11 VSS and 10 VDD in the present placement).
 
 The chip feeds the block from M8 straps running east to west across the row,
 with a via array at every crossing of an M8 strap and an M7 pin of the same
-net. We assume one VDD strap and one VSS strap every 43.2 um, alternating
-21.6 um apart, at these heights above the block's south edge:
+net. We assume one VDD strap and one VSS strap every 21.6 um (two M7
+pitches), 10.8 um apart, at these heights above the block's south edge:
 
 .. list-table::
    :header-rows: 1
@@ -174,15 +174,18 @@ net. We assume one VDD strap and one VSS strap every 43.2 um, alternating
    * - Net
      - M8 strap centres y (um)
    * - VDD
-     - 21.6, 64.8, 108.0, 151.2
+     - 5.4 + 21.6 k (5.4, 27.0, ... 156.6)
    * - VSS
-     - 43.2, 86.4, 129.6, 172.8
+     - 16.2 + 21.6 k (16.2, 37.8, ... 167.4)
 
-Every crossing of a strap with a pin of its net is a feed point (40 for VDD
-and 44 for VSS in the present placement), and these points are the sources of
+Every crossing of a strap with a pin of its net is a feed point (80 for VDD
+and 88 for VSS in the present placement), and these points are the sources of
 the block's static IR-drop analysis (the ``[power]`` settings of its sign-off
-configuration), with 1.5 mW for each of the seven SRAM macros. The
-specification allows 3% of static drop per rail. The drops of the block and
+configuration). Sign-off adds the specification's 1.5 mW for each of the
+seven SRAM macros to the power that their Liberty views give at the
+workload. The specification allows 3% of static drop per rail. The routed
+block of run ``full-1`` reads 3.62% on VDD and 3.35% on VSS at ``u_tag1``,
+so this target is still open. The drops of the block and
 the chip grid add, so the block aims at 2% from these feed points and leaves
 1% for the chip's M8 and M9 grid and its bumps. A chip grid with a coarser M8
 pitch, or with straps that miss some M7 pins, lengthens the path inside the
