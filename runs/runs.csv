@@ -12,3 +12,4 @@ cts-2,clock-tree.rst,clock tree with repair,+8.9,0,+9.0,,,47647,6537,17.6,gated 
 route-1,routing-macro-pins.rst,global routing; detailed routing stopped,+0.7,0,+10.0,0,,47780,6547,17.6,DRT-0255 on pins of u_density and u_shot0 half an M4 track off
 route-2,routing-macro-pins.rst,detailed routing (stopped by hand),+0.1,0,+10.0,0,1294,47792,6543,17.4,macros on M4 tracks; no DRT-0255; 1294 markers after the second iteration
 full-1,signoff-full.rst,GDS and sign-off,+10.7,0,+1.6,0,0,48024,6560,17.2,SIGNOFF FAIL: ir 3.62%; clock pin slew 62.2 ps at TT; 28 pins over 320 ps slew on one net; no record row
+full-1-record,signoff-full.rst,sign-off with --record,+10.7,0,+1.6,0,0,48024,6560,17.2,SIGNOFF OPEN: ir clocks electrical open in signoff/pending; runs/signoff.csv written
