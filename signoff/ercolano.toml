@@ -193,7 +193,7 @@ from = ["u_cdc.snapshot_word_busy", "u_cdc.snapshot_word_enable", "u_cdc.snapsho
   "u_cdc.snapshot_word_misses", "u_cdc.snapshot_word_shots", "u_cdc.snapshot_word_stripe", "u_cdc.snapshot_word_tile_shift"]
 reason = "the status snapshot is held in clk while its request is up and taken in hclk once the synchronized request toggles"
 
-# Resets: asserted asynchronously, released through two-flop synchronizers. test_mode bypasses them in
+# Resets: each reset port goes through a two-flop synchronizer of its own clock. test_mode bypasses them in
 # shift, so these entries hold in the functional mode only.
 [[crossing]]
 scheme = "reset"
