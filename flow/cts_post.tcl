@@ -1,7 +1,6 @@
 # After the clock tree: SRAM clock buffers, port budgets on the built tree, repair, legal placement
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set clock_net [[$block findBTerm clk] getNet]
 
 # Buffers and inverters of the clk tree, from the port down, with the gated branches left out

@@ -126,5 +126,18 @@ the floorplan and a change there needs another full run with DRC.
 ``record``: ``runs/signoff.csv`` had no row yet. It is written by a run with
 ``--record``.
 
-The electrical and clock fixes are checked by the next full run. The IR
-drop stands in ``signoff/pending`` with its figure and cause.
+The project's own checks ran after sign-off. Scan shift (eight chains,
+7,410 flops), reset, clock tree, SLVT share (17.2%) and abutment (setup
++483.5 ps at SS, hold +94.7 ps at FF across the seam) passed. The boundary
+check failed at every corner::
+
+  FAIL boundary at SS: 1992 arcs of 577 ports, 998 beyond 10 ps; worst setup -27.6 ps (shot_tkeep[21] setup rise), worst hold +50.3 ps (shot_tkeep[23] hold rise)
+
+Every output arc of the views was about 5% slower than flat timing (27 ps
+at SS, 18 at TT, 13 at FF for ``ref_tready``). The views had been written
+with the SDC's OCV derates in force and with its output loads, and
+``write_timing_model`` folds both into the arcs. ``flow/views_liberty.tcl``
+now removes the derates after reading the SDC and leaves ``set_load`` out of
+its copy. Views written again from this database agree within 3.1 ps on
+setup, and output hold stays up to 23.0 ps optimistic (record *Liberty views
+against flat timing*).
