@@ -13,3 +13,4 @@ route-1,routing-macro-pins.rst,global routing; detailed routing stopped,+0.7,0,+
 route-2,routing-macro-pins.rst,detailed routing (stopped by hand),+0.1,0,+10.0,0,1294,47792,6543,17.4,macros on M4 tracks; no DRT-0255; 1294 markers after the second iteration
 full-1,signoff-full.rst,GDS and sign-off,+10.7,0,+1.6,0,0,48024,6560,17.2,SIGNOFF FAIL: ir 3.62%; clock pin slew 62.2 ps at TT; 28 pins over 320 ps slew on one net; no record row
 full-1-record,signoff-full.rst,sign-off with --record,+10.7,0,+1.6,0,0,48024,6560,17.2,SIGNOFF OPEN: ir clocks electrical open in signoff/pending; runs/signoff.csv written
+full-2,signoff-full.rst,GDS and sign-off,+6.2,0,+1.3,0,0,48045,6563,17.2,SIGNOFF OPEN: ir 3.62%; clock pin slew 60.8 ps at TT; 12 pins at 330 ps slew at FF; views without derates

@@ -141,3 +141,46 @@ now removes the derates after reading the SDC and leaves ``set_load`` out of
 its copy. Views written again from this database agree within 3.1 ps on
 setup, and output hold stays up to 23.0 ps optimistic (record *Liberty views
 against flat timing*).
+
+Second run
+----------
+
+With ``SLEW_MARGIN = 20``, the leaf split in ``flow/cts_post.tcl`` and the
+views written without derates, ``make views`` rebuilt the block from
+synthesis (``flow/config.mk`` is an input of every stage), and
+``signoff run signoff/ercolano.toml --out build/signoff-full --record``
+followed. It wrote ``runs/signoff.csv`` and gave::
+
+  SIGNOFF OPEN ercolano (not signed off): 25 passed; open: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - setup slack at SS, hold slack at FF
+     - +10.7 ps, +1.6 ps
+     - +6.2 ps, +1.3 ps
+   * - pins over the 320 ps slew limit
+     - 28 at SS and TT, 39 at FF
+     - 12 at FF only (worst 330.3 ps)
+   * - clock pin slew at TT
+     - 62.2 ps on 16 pins
+     - 60.8 ps on 8 pins
+   * - IR drop
+     - 3.62%
+     - 3.62%
+   * - boundary check, worst setup and hold
+     - -27.6 ps, +50.3 ps
+     - +3.0 ps, +22.9 ps
+   * - placed cells, cell area
+     - 48,024, 6,560 um²
+     - 48,045, 6,563 um²
+
+Both fixes helped and neither was enough. The hook split only one leaf, so
+the rule (half perimeter over 30 um) misses the slot leaves as the builder
+leaves them, and ``u_emitter/net4886`` is still one net of 85 loads, whose
+slew the repair estimate puts under the margin. What remains stands in
+``signoff/pending``. The boundary check's hold misses come from the model
+writer, which gives each output one arc for setup and hold alike.
