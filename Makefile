@@ -16,10 +16,10 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 	WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/ercolano.sdc
+SYNTH_INPUTS := $(RTL) flow/config.mk flow/ercolano.sdc flow/repair.sdc
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 GLOBAL_INPUTS := flow/scan_stitch.tcl
-CTS_INPUTS := flow/cts.tcl flow/chain_east.tcl flow/cts_post.tcl flow/ercolano.sdc
+CTS_INPUTS := flow/cts.tcl flow/chain_east.tcl flow/cts_post.tcl flow/ercolano.sdc flow/repair.sdc
 ROUTE_INPUTS := flow/route.tcl flow/route_post.tcl
 VIEWS_INPUTS := flow/views.tcl flow/views_liberty.tcl flow/func.sdc flow/ercolano.sdc
 
@@ -42,8 +42,9 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The bench's runs in design.json don't touch synthesis, so only its file list counts.
 $(STAMPS)/synth.sum: FORCE
-	$(call hash_inputs,$(SYNTH_INPUTS),DONT_USE_CELLS=$(DONT_USE))
+	$(call hash_inputs,$(SYNTH_INPUTS),DONT_USE_CELLS=$(DONT_USE) RTL=$(RTL))
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done FORCE
 	$(call hash_inputs,$(STAMPS)/synth.sum $(FLOORPLAN_INPUTS))

@@ -835,13 +835,12 @@ between the density window and shot bank 0.
 Core size
 ---------
 
-The floorplan script sizes the core from the synthesized netlist, so that
-standard cells and macros fill 56% of it, with the height 1.6 times the
-width. Each flop counts as the ``SDFH`` cell that replaces it right after the
-floorplan, so the 56% holds for the cells that are really placed. The width
-is rounded to whole sites (0.054 um) and the height to whole rows
-(0.270 um). The figures below are those of the run in the run record *Core
-size and the chain band*.
+The outline was derived once, from the netlist frozen with the RTL, and the
+floorplan script now sets it as fixed numbers. Standard cells and macros
+fill 56% of the core, with the height 1.6 times the width. Each flop counts
+as the ``SDFH`` cell that replaces it right after the floorplan, so the 56%
+holds for the cells that are really placed. The width is rounded to whole
+sites (0.054 um) and the height to whole rows (0.270 um).
 
 .. list-table::
    :header-rows: 1
@@ -850,26 +849,27 @@ size and the chain band*.
      - Derivation
      - Value
    * - standard cells
-     - synthesized, flops as ``SDFH``
-     - 6,040 um²
+     - synthesized at RTL freeze, flops as ``SDFH``
+     - 6,005.7 um²
    * - macros
      - seven SRAMs
-     - 5,033 um²
+     - 5,032.7 um²
    * - core area
-     - (6,040 + 5,033) / 0.56
-     - 19,773 um²
+     - (6,005.7 + 5,032.7) / 0.56
+     - 19,711 um²
    * - core width
-     - sqrt(19,773 / 1.6), 2,059 sites
-     - 111.186 um
+     - sqrt(19,711 / 1.6), 2,055 sites
+     - 110.970 um
    * - core height
-     - 1.6 times the width, 659 rows
-     - 177.930 um
+     - 1.6 times the width, 658 rows
+     - 177.660 um
    * - die
      - core plus two rows (0.540 um) on every side
-     - 112.266 x 179.010 um
+     - 112.050 x 178.740 um (20,027.8 um²)
 
-The size follows the netlist, and the core height moves by about 0.8 um for
-every 100 um² of standard cells.
+Because the outline is fixed, a later netlist changes the starting
+utilization instead of the outline. ``make check-floorplan`` reports that
+utilization as a figure against 56%.
 
 Macros
 ------

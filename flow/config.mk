@@ -8,7 +8,7 @@ export DESIGN_NAME = ercolano
 export DESIGN_NICKNAME = ercolano
 
 export VERILOG_FILES = $(addprefix $(ERCOLANO_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ERCOLANO_ROOT)/design.json'))['files']))"))
-export SDC_FILE = $(ERCOLANO_ROOT)/flow/ercolano.sdc
+export SDC_FILE = $(ERCOLANO_ROOT)/flow/repair.sdc
 
 # Macros, from the platform where they lie
 MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64

@@ -247,7 +247,7 @@ detailed_placement
 # Port budgets against the built tree
 # The SDC is read again so that at_mean_arrival picks its reference registers on the propagated clocks.
 set ::clock_tree_built 1
-source $::env(ERCOLANO_ROOT)/flow/ercolano.sdc
+source $::env(ERCOLANO_ROOT)/flow/repair.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
