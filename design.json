@@ -37,9 +37,9 @@
       "+test=fabric_reset",
       "+test=chain",
       "+test=cache",
+      "+test=held",
       "+test=load_traffic",
-      "+test=cases +case=counts+cells",
-      "+test=window",
+      "+test=cases +case=counts+cells+window",
       "+test=reload",
       "+test=registers"
     ]

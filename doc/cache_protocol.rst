@@ -265,11 +265,11 @@ its counterexample. Logs and traces are written to ``build/murphi/``.
        must hit. For a visible dose error use K1, B and K0 in a set holding
        K0 and K2 with LRU naming K0's way. K0 must miss.
 
-The scratch testbench of ``cax_lookup`` runs each of these sequences at the
-lookup's ports and checks every decision against an in-order reference of
-the cache, the registered tags against the register files after every
-cycle, and that a push into an empty queue is offered in the next cycle. It
-also runs a full queue released one placement every three cycles with the
-sets of the held placements alternating, which fails when a held read stage
-does not read again. Removing either merge, the read again or the clear made
-it fail.
+A scratch testbench of ``cax_lookup`` ran each of these sequences at the
+lookup's ports, with an in-order reference of the cache, while the merges
+were written. It is not kept. The top-level testbench's run ``test=held``
+now holds the sequences at the block's ports: hits on a 2-shot cell fill the
+pipeline with ``shot_tready`` low, K1, B and K0 follow with 6 to 16 hits
+ahead of them, and every shot, dose and counter is checked against an
+in-order model of the cache. Each merge removed is a planted fault of the
+sign-off configuration that this run must catch.

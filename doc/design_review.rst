@@ -38,7 +38,8 @@ Findings of the first review
      - One fill at a time, in stream order, and a hit on the entry of the fill
        in progress waits until its last row is written.
      - Murphi message and pipeline models (planted fault without the hold),
-       ``test=cache`` with the ``r2`` case
+       ``test=cache`` with the ``r2`` case, sign-off planted fault
+       ``emitter_fill_hold``
    * - R3
      - With the queue full a placement holds its registered tags for several
        cycles. A placement to the same set decided later sees tags from before
@@ -187,8 +188,8 @@ open. Each planted fault gives a counterexample in ``make model``.
      - high
      - The allocation of the decision cycle is merged into the tags being
        registered.
-     - ``lookup_pipeline`` planted fault 2, ``test=cache`` held-stage
-       sequences
+     - ``lookup_pipeline`` planted fault 2, ``test=held``, sign-off planted
+       fault ``lookup_same_cycle_merge``
    * - M2
      - Three placements of key K in consecutive cycles. The first allocates
        at the edge that reads the third's tags, and a read and a write of one
@@ -196,8 +197,8 @@ open. Each planted fault gives a counterexample in ``make model``.
      - high
      - A register keeps the previous cycle's allocation and merges it too,
        and a held read stage reads its set again every cycle.
-     - ``lookup_pipeline`` planted fault 1, ``test=cache`` held-stage
-       sequences
+     - ``lookup_pipeline`` planted fault 1, ``test=held``, sign-off planted
+       fault ``lookup_previous_merge``
    * - M3
      - A placement hits the entry that the placement before it is filling,
        and is emitted before the last row is written.
@@ -207,8 +208,31 @@ open. Each planted fault gives a counterexample in ``make model``.
      - ``cache_messages`` planted fault 1, ``lookup_pipeline`` planted
        fault 3, ``test=cache``
 
-Two sequences of ``test=cache`` that rest on the held stages (M1, M2) have
-not been seen to fail on a design without the merges, because the bench
-cannot tell from the ports which placements the held stages contain. The
-unit bench of the lookup, run while the unit was written and not kept in
-the repository, caught both removed merges.
+The sign-off planted faults each remove one of these rules from the RTL, and
+the bench must fail on each. ``test=held`` runs the sequences of *Dose cache
+protocol*, section *Counterexamples and bench tests*. It holds
+``shot_tready`` low while hits on a 2-shot cell fill the pipeline and K1,
+(B,) K0 wait behind them. Once ``shot_tready`` rises the emitter takes one
+placement a cycle, so the held placements decide in consecutive cycles.
+Which stage each of them waits in cannot be seen at the ports, so the number
+of hits ahead of them is swept from 6 to 16. ``HITS`` and ``MISSES`` are
+compared with an in-order model of the cache, and every shot with its dose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Removes
+     - Runs that fail
+   * - ``lookup_same_cycle_merge``
+     - the merge of the allocation of the decision cycle (M1)
+     - ``test=held`` and eight other runs
+   * - ``lookup_previous_merge``
+     - the merge of the allocation of the cycle before (M2)
+     - ``test=held``, and the first ``test=stall`` run through its random
+       stalls
+   * - ``emitter_fill_hold``
+     - the wait of the next read for the last dose row of a fill (R2)
+     - every run, stopped by the emitter's assertion that a fill row and a
+       read never meet on a dose port, and with that assertion taken out,
+       by wrong doses

@@ -668,9 +668,21 @@ not design rules.
    * - hit throughput, cells of 12 to 64 shots
      - 2,000 shots per kilocycle
      - 2,000 at least
-   * - miss cost of a 64-shot placement
-     - 6 cycles
+   * - miss cost of a 64-shot placement, whole stream
+     - 9 cycles
      - 44 cycles at most
+   * - miss cost of a 64-shot placement, the placement alone
+     - 6 cycles
+     -
+
+The miss cost is the delay that one missing 64-shot placement adds to the
+stream behind it. The run sends that placement followed by the hit section
+(6,186 shots) twice, first with the placement missing and all the others
+hitting, then with every placement hitting, and takes the difference in
+cycles from its acceptance to the last shot of the stream. Counted to the
+placement's own last shot, a miss costs 6 cycles. The stream loses 3 more,
+because the placement behind the miss is read only once the fill has written
+its last dose row.
 
 Unit boundaries
 ===============

@@ -232,3 +232,20 @@ model = ["tb/models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
+
+# Planted faults of the dose cache: each removes one rule of the design review and must fail the bench.
+# The held-stage sequences of test=held must catch both tag merges on their own.
+[[fault]]
+name = "lookup_same_cycle_merge"
+patch = "signoff/faults/lookup_same_cycle_merge.patch"
+fails = "bench:run/test=held"
+
+[[fault]]
+name = "lookup_previous_merge"
+patch = "signoff/faults/lookup_previous_merge.patch"
+fails = "bench:run/test=held"
+
+[[fault]]
+name = "emitter_fill_hold"
+patch = "signoff/faults/emitter_fill_hold.patch"
+fails = "bench:run/test=cache"
