@@ -21,7 +21,9 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/p
 GLOBAL_INPUTS := flow/scan_stitch.tcl
 CTS_INPUTS := flow/cts.tcl flow/chain_east.tcl flow/cts_post.tcl flow/ercolano.sdc flow/repair.sdc
 ROUTE_INPUTS := flow/route.tcl flow/route_post.tcl
-VIEWS_INPUTS := flow/views.tcl flow/views_liberty.tcl flow/func.sdc flow/ercolano.sdc
+ECO_INPUTS := flow/eco.tcl
+VIEWS_INPUTS := flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/func.sdc flow/shift.sdc flow/ercolano.sdc \
+	signoff/checks/corner_libs.tcl
 
 PLACED_ODB := $(RESULTS)/3_place.odb
 GLOBAL_ODB := $(RESULTS)/3_3_place_gp.odb
@@ -29,7 +31,7 @@ FINAL_ODB := $(RESULTS)/6_final.odb
 VIEWS := $(CURDIR)/build/views
 
 .PHONY: all synth floorplan global place ci-place early picture check-floorplan cases bench model ci \
-	picture-routed cts route gds views signoff own-checks clean-flow FORCE
+	picture-routed cts route eco gds views signoff own-checks clean-flow FORCE
 
 all: place
 
@@ -61,8 +63,11 @@ $(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
 $(STAMPS)/route.sum: $(STAMPS)/cts.done FORCE
 	$(call hash_inputs,$(STAMPS)/cts.sum $(ROUTE_INPUTS))
 
-$(STAMPS)/gds.sum: $(STAMPS)/route.done FORCE
-	$(call hash_inputs,$(STAMPS)/route.sum)
+$(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,$(STAMPS)/route.sum $(ECO_INPUTS))
+
+$(STAMPS)/gds.sum: $(STAMPS)/eco.done FORCE
+	$(call hash_inputs,$(STAMPS)/eco.sum)
 
 $(STAMPS)/views.sum: $(STAMPS)/gds.done FORCE
 	$(call hash_inputs,$(STAMPS)/gds.sum $(VIEWS_INPUTS))
@@ -100,6 +105,13 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum
 $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(ORFS) do-5_1_grt
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb
+	touch $@
+
+# ECO on the routed database: slew, hold and setup that extracted timing still shows are repaired, and
+# only the changed nets are routed again. With nothing to repair the database passes through.
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 # Final database, its SPEF and netlist, and the GDS streamed with the platform's layer map
@@ -108,18 +120,23 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.sum
 	$(ORFS) do-gds
 	touch $@
 
-# Hand-off views from the routed database, each Liberty corner in a session of its own
+# Hand-off views from the routed database: early and late Liberty of each corner in a session of its
+# own, the SDC of each mode, then LEF, netlist and chain pin order
+VIEWS_THREADS ?= 4
+VIEWS_RUN = VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(FINAL_ODB) VIEWS_SPEF=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	ERCOLANO_ROOT=$(CURDIR) openroad -exit -no_init -threads $(VIEWS_THREADS)
 $(STAMPS)/views.done: $(STAMPS)/views.sum
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in SS TT FF; do \
-		VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(FINAL_ODB) VIEWS_SPEF=$(RESULTS)/6_final.spef \
-			FLOW_HOME=$(FLOW_HOME) ERCOLANO_ROOT=$(CURDIR) \
-			openroad -exit -no_init -threads 4 flow/views_liberty.tcl > $(VIEWS)/liberty_$$corner.log 2>&1 || \
+		VIEWS_CORNER=$$corner $(VIEWS_RUN) flow/views_liberty.tcl > $(VIEWS)/liberty_$$corner.log 2>&1 || \
 			{ tail -20 $(VIEWS)/liberty_$$corner.log; exit 1; }; \
 	done
-	VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(FINAL_ODB) openroad -exit -no_init -threads 4 flow/views.tcl > $(VIEWS)/views.log 2>&1 || \
-		{ tail -20 $(VIEWS)/views.log; exit 1; }
+	for mode in func shift; do \
+		VIEWS_MODE=$$mode $(VIEWS_RUN) flow/views_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 || \
+			{ tail -20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	done
+	$(VIEWS_RUN) flow/views.tcl > $(VIEWS)/views.log 2>&1 || { tail -20 $(VIEWS)/views.log; exit 1; }
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ercolano.gds
 	cp $(RESULTS)/6_final.spef $(VIEWS)/ercolano.spef
 	touch $@
@@ -130,6 +147,7 @@ global: $(STAMPS)/global.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 gds: $(STAMPS)/gds.done
 views: $(STAMPS)/views.done
 

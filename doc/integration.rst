@@ -46,8 +46,10 @@ on the west side, bit 0 lowest, two M4 tracks (0.096 um) apart. Each pin is
 
    y_i = y_0 + 0.096\,i \ \mathrm{um}, \qquad i = 0 \ldots 70
 
-and ``y0`` is 43.548 um in the present placement. For example, payload bit
-37 sits 3.552 um above bit 0 on both edges.
+where ``y0`` is the centre of bit 0, 43.596 um in run ``full-2``. For
+example, payload bit 37 sits 3.552 um above bit 0 on both edges. The chain
+pin order file of the hand-off (``ercolano_chain_pins.txt``) lists the layer
+and the centre height of every chain pin as placed.
 
 .. list-table::
    :header-rows: 1
@@ -81,11 +83,41 @@ received ``2k`` cycles earlier. The chip's loader drives copy 0's
 The seam between two copies is a path from one copy's east register to the
 next copy's west register, with nothing but the two copies' port buffers on
 the way. Each side budgets 320 ps of the 909 ps period for the other, against
-a load of 2 fF. The abutment check (``make check-abutment``) times two copies
-from their Liberty views alone at SS and FF and reports the setup and hold
-slack of the seam. The clock skew that the chip's tree leaves between
-neighbouring copies comes straight off that slack, so the chip must keep it
-below the hold slack that the check reports at FF.
+a load of 2 fF.
+
+The abutment check (``make check-abutment``) builds the pair from the
+hand-off views alone. It places two copies of the LEF abstract in a small
+top-level database at ``x = 0`` and ``x = W`` and checks that every
+``chain_out[i]`` of the west copy touches ``chain_in[i]`` of the east copy at
+the seam on the same layer, with the whole 0.024 um pin width in common, and
+that no other pins touch. It also holds the chain pin order file against the LEF. It then times
+the seam from the early and late Liberty views at SS, TT and FF, in the
+functional mode (909 ps) and in scan shift (10 ns), with the specification's
+uncertainty (27 ps setup, 8 ps hold) and 5% OCV on the views' arcs. Both
+copies are clocked from one ideal point, so the hold slack it reports is the
+margin that the chip's tree may spend on skew between neighbouring copies
+(the east copy's ``clk`` later than the west copy's). Run ``full-2`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack at 909 ps
+     - Hold slack, both modes
+   * - SS
+     - 485.0 ps
+     - 184.5 ps
+   * - TT
+     - 616.2 ps
+     - 122.2 ps
+   * - FF
+     - 687.1 ps
+     - 84.7 ps
+
+The chip must therefore keep the ``clk`` skew between neighbouring copies
+below the FF figure. In scan shift the seam is timed with the functional
+arcs, which is pessimistic, because a copy's chain registers capture their
+scan input there and not ``chain_in``.
 
 Clocks and resets
 =================
@@ -126,9 +158,38 @@ All clock, reset and test pins are on the south edge, on M5, near the middle.
 ``clk`` runs at 1.1 GHz (909 ps) and ``hclk`` at 250 MHz (4.0 ns). The two are
 asynchronous, and every crossing between them is inside the block. In scan
 shift both run at 100 MHz. The specification limits the block's own ``clk``
-tree to 350 ps of insertion delay and 80 ps of skew at SS. The Liberty views
-carry that delay, so the chip balances its tree to the copies' ``clk`` pins
-and lets the views account for the rest.
+tree to 350 ps of insertion delay and 80 ps of skew at SS.
+
+The Liberty views carry the block's own tree, so the chip balances its tree
+to the copies' ``clk`` and ``hclk`` pins and lets the views account for the
+rest. Every clock-to-output arc and every setup and hold arc of a view
+already contains the tree's delay from the pin to the registers. The tree
+itself is given by ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+each clock pin, which are the earliest and the latest arrival of the rising
+edge at the block's registers. The chip's clock tree synthesis should take
+them as the insertion delay of the pin when it balances the copies against
+its other sinks. The twelve copies are identical, so for the seams alone it is enough
+that their ``clk`` pins see the same arrival. Run ``full-2`` gave, for the
+rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, earliest to latest
+     - ``hclk``, earliest to latest
+   * - SS
+     - 201.5 to 250.2 ps
+     - 75.1 to 86.1 ps
+   * - TT
+     - 155.5 to 195.4 ps
+     - 57.6 to 66.2 ps
+   * - FF
+     - 130.2 to 166.3 ps
+     - 48.0 to 55.4 ps
+
+The boundary check (``make check-boundary``) compares these values with the
+routed tree at each corner and prints the ``clk`` range.
 
 ``rst_n`` and ``hresetn`` are asynchronous and active low. Each is
 synchronized inside the block for assertion and release, so its clock must
@@ -194,29 +255,114 @@ block, and the block's drop must then be analysed again with those sources.
 Views
 =====
 
-The hand-off holds the GDS, the LEF abstract, the Liberty views at SS, TT and
-FF, the netlist, the SPEF and the SDC. The LEF gives the outline, the pins
-above and obstructions on M1 to M7.
+``make views`` writes the hand-off into ``build/views/`` from the routed
+database:
 
-Each Liberty view is written in its own session with one corner loaded, from
-a copy of the block's SDC without ``set_driving_cell``, because the model
-writer would otherwise count the clock port's driver (about 25 ps) into
-every arc. Three things matter when the chip is timed from the views:
+.. list-table::
+   :header-rows: 1
 
-* The arcs include the block's clock tree (``min_clock_tree_path`` and
-  ``max_clock_tree_path`` on ``clk`` and ``hclk``). The chip's clocks must be
-  propagated. With an ideal clock, OpenSTA drops the tree's delay and times
-  the block as if its registers were clocked at the pin.
+   * - File
+     - Contents
+   * - ``ercolano.gds``
+     - layout
+   * - ``ercolano.lef``
+     - abstract: outline, pins, supply pins on M7, obstructions on M1 to M7
+   * - ``ercolano_SS_late.lib``, ``ercolano_SS_early.lib``, and the same
+       for TT and FF
+     - Liberty views, late for max paths and early for min paths
+   * - ``ercolano.v``
+     - netlist, without tap, filler and decap cells
+   * - ``ercolano.spef``
+     - parasitics of the routed block
+   * - ``ercolano_func.sdc``, ``ercolano_shift.sdc``
+     - the block's constraints in each mode
+   * - ``ercolano_chain_pins.txt``
+     - layer and height of every chain pin
+
+The LEF leaves M8 and M9 free for the chip. Its supply pins are the M7
+straps described under Power. The SDC files name the register that the port
+budgets count from (``-reference_pin``), so they can be read with the
+netlist and the SPEF alone.
+
+Each corner's views are written in a session of their own with only that
+corner loaded, from a copy of the block's functional SDC without
+``set_driving_cell`` and ``set_load``. The model writer would otherwise
+count the clock port's driver (about 25 ps) into every arc and add an
+output's load to a table that the user indexes by load again. Three things
+matter when the chip is timed from the views:
+
+* The arcs include the block's clock tree (see Clocks and resets). The chip's
+  clocks must be propagated. With an ideal clock, OpenSTA drops the tree's
+  delay and times the block as if its registers were clocked at the pin.
 * The arcs carry no on-chip variation, since the model writer leaves the
   SDC's derates out. The chip applies its own derates to them, as to any
   cell.
-* A clock-to-output arc has one table, taken from the late path. Its early
-  arrival can be earlier than the view says, which makes hold at the
-  receiver look better than it is. The boundary check (``make
-  check-boundary``) compares every arc of the views with flat timing of the
-  routed block at each corner and shows that difference. Where it exceeds
-  10 ps on a hold arc, the chip must leave that much hold margin at the
-  receiving register.
+* The views come in pairs. The model writer gives each output one
+  clock-to-output table, from the latest arrival. The earliest arrival at
+  the same output comes sooner, mostly because the standard cells' Liberty
+  files give early paths smaller pin capacitances, so a single view makes
+  hold at the receiving register look better than it is. The early view is
+  the late one with each clock-to-output table moved down by the block's own
+  difference between its late and early arrival at that output (up to
+  23.0 ps at SS, 16.0 ps at TT and 12.2 ps at FF in run ``full-2``). All
+  other arcs are the same in both. The chip reads the pair for each corner,
+  in OpenSTA with ``read_liberty -max ercolano_SS_late.lib`` and
+  ``read_liberty -min ercolano_SS_early.lib``, or with ``-liberty_max`` and
+  ``-liberty_min`` of ``define_scene``.
+
+The scan ports have arcs in the functional views too, so scan shift can be
+timed from them with the shift mode's clocks. ``scan_en`` and ``test_mode``
+have no arcs, since the views are written with both held low.
+
+The specification asks for boundary arcs within 10 ps of the block's own
+timing. The boundary check compares the setup and hold slack of every port,
+rise and fall, in the views with flat timing of the routed block at each
+corner, and the views' clock tree latency with the routed tree. For run
+``full-2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup difference
+     - Worst hold difference
+     - Arcs beyond 10 ps
+     - Late view alone, arcs beyond 10 ps
+   * - SS
+     - +3.0 ps
+     - -3.0 ps
+     - 0 of 1,992
+     - 509 (hold up to +22.9 ps)
+   * - TT
+     - +2.6 ps
+     - -2.6 ps
+     - 0 of 1,992
+     - 39 (hold up to +15.8 ps)
+   * - FF
+     - +2.4 ps
+     - -2.4 ps
+     - 0 of 1,992
+     - 24 (hold up to +11.9 ps)
+
+A positive difference means the view is optimistic. The last column reads
+the late view for min paths too, as the chip would with one view a corner.
+
+The figures in this section and under Load chain and Clocks and resets are
+printed by the view checks, which run on ``build/views/`` and the routed
+database of ``build/flow/``::
+
+    make views
+    make check-views check-boundary check-abutment
+
+``make check-views`` holds the LEF against the layout (size, pins and their
+shapes, supply pins on M7, obstructions on M1 to M7), the Liberty views'
+pins, directions and area against the LEF, the netlist's ports, the early
+views against the late ones, and the clocks of the two SDC files. For other
+views or another database, name them with ``CHECK_VIEWS=`` and
+``BOUNDARY_ODB=``. ``python3 signoff/checks/views_bad_inputs.py`` runs the
+three checks on damaged copies of the views (a moved chain pin, a missing
+obstruction, slowed and sped-up arcs, a wrong clock latency), and each must
+fail.
 
 AHB-Lite slave
 ==============

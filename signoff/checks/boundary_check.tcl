@@ -1,8 +1,9 @@
-# Liberty views against flat timing of the block, port by port and corner by corner, within 10 ps
+# Early and late Liberty views against flat timing of the block, port by port and corner by corner, within 10 ps
 
 set script [file normalize [info script]]
 set root [file normalize [file dirname $script]/../..]
 set limit [expr {[info exists ::env(BOUNDARY_LIMIT_PS)] ? $::env(BOUNDARY_LIMIT_PS) : 10.0}]
+set threads [expr {[info exists ::env(BOUNDARY_THREADS)] ? $::env(BOUNDARY_THREADS) : 4}]
 
 # Probe constraints, the same in both sessions: functional mode, no driver, the specification's loads
 proc constrain {} {
@@ -82,13 +83,41 @@ if {[info exists ::env(BOUNDARY_SESSION)] && $::env(BOUNDARY_SESSION) eq "flat"}
   }
   puts "NOTE [llength $unread] inputs are not read: $unread"
   print_slacks $unread
+
+  # Clock tree latency: the earliest and the latest arrival of each clock edge at its registers
+  sta::worst_slack_cmd max
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach transition {rise fall} {
+      set edge_time [$clock time $transition]
+      set latency {}
+      foreach side {min max} {
+        set found ""
+        foreach pin [all_registers -clock $clock -clock_pins] {
+          set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) \(clock} [$path tag] -> source mark]} continue
+            if {$source ne $name || ($mark eq "^") != ($transition eq "rise")} continue
+            set time [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+            if {$found eq "" || ($side eq "min" ? $time < $found : $time > $found)} { set found $time }
+          }
+          $paths finish
+        }
+        lappend latency [expr {$found eq "" ? "none" : $found}]
+      }
+      puts "LATENCY [get_full_name [lindex [get_property $clock sources] 0]] $transition $latency"
+    }
+  }
   exit 0
 }
 
-# Model session: the view alone. Its clock must be propagated too, or OpenSTA drops the view's own clock
-# tree delay and times the block as if its registers were clocked ideally.
+# Model session: the views alone, the late one for max paths and the early one for min paths. Its clock
+# must be propagated too, or OpenSTA drops the view's own clock tree delay and times the block as if its
+# registers were clocked ideally.
 if {[info exists ::env(BOUNDARY_SESSION)] && $::env(BOUNDARY_SESSION) eq "model"} {
-  read_liberty $::env(BOUNDARY_VIEW)
+  read_liberty -max $::env(BOUNDARY_VIEW)
+  read_liberty -min $::env(BOUNDARY_EARLY_VIEW)
   read_verilog $::env(BOUNDARY_WRAPPER)
   link_design boundary_top
   constrain
@@ -108,6 +137,9 @@ proc session {tool environment log} {
   set file [open $log]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^SLACK (\S+) (.*)$} $line -> port values]} { dict set slacks $port $values }
+    if {[regexp {^LATENCY (\S+) (rise|fall) (\S+) (\S+)$} $line -> pin transition early late]} {
+      dict set ::latency $pin $transition [list $early $late]
+    }
   }
   close $file
   if {$status || ![dict size $slacks]} {
@@ -117,8 +149,29 @@ proc session {tool environment log} {
   return $slacks
 }
 
+# {clock pin {rise {min max} fall {min max}}} from a view's min_clock_tree_path and max_clock_tree_path
+proc view_latency {view} {
+  set file [open $view]
+  set found [dict create]
+  set pin ""
+  set type ""
+  set table ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type : (\w+)_clock_tree_path;} $line -> type]} {
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+    } elseif {$type in {min max} && [regexp {^\s*values\("([^"]+)"\);} $line -> value]} {
+      dict set found $pin $table $type $value
+    }
+  }
+  close $file
+  return $found
+}
+
 set odb $::env(BOUNDARY_ODB)
 set pattern $::env(VIEW_LIB_PATTERN)
+set early_pattern $::env(VIEW_EARLY_LIB_PATTERN)
 set corners [expr {[info exists ::env(BOUNDARY_CORNERS)] ? $::env(BOUNDARY_CORNERS) : "SS TT FF"}]
 set work [expr {[info exists ::env(BOUNDARY_WORK)] ? $::env(BOUNDARY_WORK) : "$root/build/checks/boundary"}]
 if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
@@ -128,9 +181,11 @@ if {![file exists $odb]} {
   exit 1
 }
 foreach corner $corners {
-  if {![file exists [format $pattern $corner]]} {
-    puts "FAIL boundary: no Liberty view at [format $pattern $corner]; the views are written by 'make views'"
-    exit 1
+  foreach view [list [format $pattern $corner] [format $early_pattern $corner]] {
+    if {![file exists $view]} {
+      puts "FAIL boundary: no Liberty view at $view; the views are written by 'make views'"
+      exit 1
+    }
   }
 }
 
@@ -140,8 +195,10 @@ foreach corner $corners {
   set ::env(BOUNDARY_CORNER) $corner
   set ::env(BOUNDARY_ODB) $odb
   set ::env(BOUNDARY_VIEW) [format $pattern $corner]
+  set ::env(BOUNDARY_EARLY_VIEW) [format $early_pattern $corner]
   set ::env(BOUNDARY_WRAPPER) $work/wrapper_$corner.v
-  set flat [session {openroad -exit -no_init -threads 4} {BOUNDARY_SESSION flat} $work/flat_$corner.log]
+  set ::latency [dict create]
+  set flat [session [list openroad -exit -no_init -threads $threads] {BOUNDARY_SESSION flat} $work/flat_$corner.log]
   set model [session {sta -no_init -exit} {BOUNDARY_SESSION model} $work/model_$corner.log]
 
   # Arc by arc: both sessions must agree on which checks exist, and on their slack
@@ -176,6 +233,30 @@ foreach corner $corners {
       }
     }
   }
+
+  # Clock tree latency of both views against the routed tree
+  if {![dict size $::latency]} { lappend misses "no clock latency from the flat session" }
+  foreach view [list $::env(BOUNDARY_VIEW) $::env(BOUNDARY_EARLY_VIEW)] {
+    set carried [view_latency $view]
+    dict for {pin edges} $::latency {
+      dict for {transition sides} $edges {
+        foreach side {min max} flat_latency $sides {
+          if {![dict exists $carried $pin $transition $side] || ![string is double -strict $flat_latency]} {
+            lappend misses "$pin $transition $side latency: flat $flat_latency, [file tail $view] none"
+            continue
+          }
+          set view_latency [dict get $carried $pin $transition $side]
+          if {abs($view_latency - $flat_latency) > $limit} {
+            lappend misses [format "%s %s %s latency: flat %.1f ps, %s %.1f ps" $pin $transition $side \
+              $flat_latency [file tail $view] $view_latency]
+          }
+        }
+      }
+    }
+  }
+  set clk [expr {[dict exists $::latency clk rise] ? [dict get $::latency clk rise] : {none none}}]
+  puts [format "NOTE %s clock latency of clk at the registers, rise: %s to %s ps" $corner {*}[lmap value $clk {
+    expr {[string is double -strict $value] ? [format %.1f $value] : $value}}]]
 
   foreach miss [lrange $misses 0 9] { puts "  $corner $miss" }
   set status [expr {[llength $misses] || !$compared ? "FAIL" : "PASS"}]

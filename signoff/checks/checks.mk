@@ -1,4 +1,4 @@
-# Own checks beside signoff: scan shift, reset, clock tree, SLVT share, view boundary and abutment
+# Own checks beside signoff: scan shift, reset, clock tree, SLVT share, views, view boundary and abutment
 
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_RESULTS ?= build/flow/results/asap7/ercolano/base
@@ -11,13 +11,14 @@ RESET_NETLIST ?=
 CLOCK_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 SLVT_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 BOUNDARY_ODB ?= $(CHECKS_RESULTS)/6_final.odb
-VIEW_LIB_PATTERN ?= build/views/ercolano_%s.lib
+CHECK_VIEWS ?= build/views
+VIEW_LIB_PATTERN ?= $(CHECK_VIEWS)/ercolano_%s_late.lib
+VIEW_EARLY_LIB_PATTERN ?= $(CHECK_VIEWS)/ercolano_%s_early.lib
 
 CHECKS_TOP := $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := openroad -exit -no_init -threads 4
-CHECK_STA := sta -no_init -exit
 
-.PHONY: own-checks check-scan check-reset check-clock check-slvt check-boundary check-abutment
+.PHONY: own-checks check-scan check-reset check-clock check-slvt check-views check-boundary check-abutment
 
 # Each check prints its PASS, FAIL and NOTE lines and keeps its full log in $(CHECKS_WORK). A script that
 # stops without a verdict counts as a failure.
@@ -47,9 +48,18 @@ check-slvt:
 	grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL SLVT share: the script stopped, see $$log"; status=1; }; \
 	exit $$status
 
+check-views:
+	@mkdir -p $(CHECKS_WORK); log=$(CHECKS_WORK)/views.log; \
+	CHECK_VIEWS=$(CHECK_VIEWS) VIEWS_CHECK_ODB=$(BOUNDARY_ODB) $(CHECK_OPENROAD) signoff/checks/views_check.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE|  )' $$log; \
+	grep -qE '^(PASS|FAIL) views' $$log || { echo "FAIL views: the script stopped, see $$log"; status=1; }; \
+	exit $$status
+
 check-boundary:
 	@mkdir -p $(CHECKS_WORK)/boundary; log=$(CHECKS_WORK)/boundary/boundary.log; \
-	BOUNDARY_ODB=$(BOUNDARY_ODB) VIEW_LIB_PATTERN=$(VIEW_LIB_PATTERN) BOUNDARY_WORK=$(CHECKS_WORK)/boundary \
+	BOUNDARY_ODB=$(BOUNDARY_ODB) VIEW_LIB_PATTERN=$(VIEW_LIB_PATTERN) VIEW_EARLY_LIB_PATTERN=$(VIEW_EARLY_LIB_PATTERN) \
+		BOUNDARY_WORK=$(CHECKS_WORK)/boundary \
 		FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) signoff/checks/boundary_check.tcl > $$log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|NOTE|  )' $$log; \
 	grep -qE '^(PASS|FAIL) boundary' $$log || { echo "FAIL boundary: the script stopped, see $$log"; status=1; }; \
@@ -57,19 +67,21 @@ check-boundary:
 
 check-abutment:
 	@mkdir -p $(CHECKS_WORK)/abutment; status=0; \
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 		log=$(CHECKS_WORK)/abutment/abutment_$$corner.log; \
-		ABUTMENT_CORNER=$$corner VIEW_LIB_PATTERN=$(VIEW_LIB_PATTERN) ABUTMENT_WORK=$(CHECKS_WORK)/abutment \
-			$(CHECK_STA) signoff/checks/abutment_check.tcl > $$log 2>&1 || status=1; \
-		grep -E '^(PASS|FAIL|NOTE) ' $$log; \
-		grep -qE '^(PASS|FAIL) abutment' $$log || { echo "FAIL abutment at $$corner: the script stopped, see $$log"; status=1; }; \
+		ABUTMENT_CORNER=$$corner ABUTMENT_VIEWS=$(CHECK_VIEWS) ABUTMENT_WORK=$(CHECKS_WORK)/abutment FLOW_HOME=$(FLOW_HOME) \
+			$(CHECK_OPENROAD) signoff/checks/abutment_check.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|NOTE|  )' $$log; \
+		for part in "seam at" "abutment at $$corner in func" "abutment at $$corner in shift"; do \
+			grep -qE "^(PASS|FAIL) $$part" $$log || { echo "FAIL abutment at $$corner: no verdict on '$$part', see $$log"; status=1; }; \
+		done; \
 	done; \
 	exit $$status
 
 # All of them, each run even when one before it failed, and a count at the end
 own-checks:
 	@passed=0; failed=0; \
-	for check in check-scan check-reset check-clock check-slvt check-boundary check-abutment; do \
+	for check in check-scan check-reset check-clock check-slvt check-views check-boundary check-abutment; do \
 		if $(MAKE) --no-print-directory -f $(CHECKS_TOP) $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "own-checks: make $$check failed"; fi; \
 	done; \
