@@ -1,20 +1,23 @@
-# ECO on the routed database: repair what extracted timing still shows, and route only what changed
+# ECO on the routed database: threshold-voltage swaps where extracted timing still fails
+
+# The three flavours of an ASAP7 cell share every shape but the implant layer, so a swap leaves all wires
+# as they are and needs no routing. A detailed route after inserted buffers reran the whole block here.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_routed.odb 5_route.sdc
-set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics at both corners
-# The SPEF is read once for each corner, since a single read leaves the fast corner's hold some ps off.
-proc extract_both {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+# Extracted parasitics, read once for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
+
+# Hold is repaired to this margin (ps), and a cell is slowed only where setup keeps the larger one.
+set hold_target 2.0
+set setup_reserve 40.0
 
 proc figures {label} {
   set setup [worst_slack -max]
@@ -22,61 +25,113 @@ proc figures {label} {
   set slews [sta::max_slew_violation_count]
   puts [format "ECO %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew violations" \
     $label $setup [total_negative_slack -max] $hold $slews]
-  return [expr {$setup < 0 || $hold < 0 || $slews > 0}]
 }
 
-extract_both 5_4_eco_before
-if {![figures "before"]} {
-  puts "ECO: nothing to repair, the routed database stands"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  exit
+# The same cell one flavour faster or slower, or "" at the end of the range
+proc flavour {inst step} {
+  set order {R L SL}
+  set name [get_property [get_cells $inst] ref_name]
+  if {![regexp {^(\w+)_ASAP7_75t_(R|L|SL)$} $name -> base vt]} { return "" }
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} { return "" }
+  set cells [get_lib_cells -quiet */${base}_ASAP7_75t_[lindex $order $index]]
+  if {![llength $cells]} { return "" }
+  return [get_name [lindex $cells 0]]
 }
 
-# Pins of every net before the edits
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+proc output_setup_slack {inst} {
+  set worst 1e6
+  foreach pin [get_pins -quiet -of_objects [get_cells $inst] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Data cells of a path, from the launching register to the cell before the endpoint
+proc data_cells {path_end} {
+  set cells {}
+  set pins [[$path_end path] pins]
+  foreach pin [lrange $pins 1 end] {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} break
+    set name [get_full_name $inst]
+    if {$name ni $cells} { lappend cells $name }
+    if {[get_name [$pin port]] eq "CLK"} break
+  }
+  return $cells
+}
+
+figures "before"
+set swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+  set changed 0
+
+  # Setup: every cell of a failing path one flavour faster
+  # Paths are read into names first: a swap rebuilds the timing graph under the path objects.
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    lappend failing [data_cells $path_end]
+  }
+  foreach inst [lsort -unique [concat {*}$failing]] {
+    set faster [flavour $inst 1]
+    if {$faster eq ""} continue
+    replace_cell $inst $faster
+    incr changed
+  }
+
+  # Hold: the data cell with the most setup slack one flavour slower, one for each failing endpoint a round
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 500 -endpoint_path_count 1] {
+    lappend failing [data_cells $path_end]
+  }
+  foreach cells $failing {
+    set best ""
+    set best_slack $setup_reserve
+    foreach inst $cells {
+      if {[flavour $inst -1] eq ""} continue
+      set slack [output_setup_slack $inst]
+      if {$slack > $best_slack} {
+        set best $inst
+        set best_slack $slack
+      }
     }
-    dict set pins [$net getName] [lsort $list]
+    if {$best ne ""} {
+      replace_cell $best [flavour $best -1]
+      incr changed
+    }
   }
-  return $pins
-}
-set before [net_pins]
 
-# Repairs
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10
-repair_timing -setup -hold -setup_margin 0 -hold_margin 4 -repair_tns 100
-detailed_placement
-check_placement -verbose
-
-# Each net whose pins moved, changed or are new loses its wires, so the router redoes it whole.
-set rerouted 0
-dict for {name pins} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  # Slew: the driver of each net over its limit one flavour faster
+  set drivers {}
+  set report $::env(RESULTS_DIR)/5_4_eco_slew.txt
+  report_check_types -max_slew -violators > $report
+  set violators {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} { lappend violators $name }
   }
+  close $file
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_full_name [$driver instance]]
+      if {$inst ni $drivers} { lappend drivers $inst }
+    }
+  }
+  foreach inst $drivers {
+    set faster [flavour $inst 1]
+    if {$faster eq ""} continue
+    replace_cell $inst $faster
+    incr changed
+  }
+
+  incr swaps $changed
+  figures "round $round, $changed swaps"
+  if {!$changed} break
 }
-puts "ECO: wires removed from $rerouted changed nets"
-global_route -end_incremental
 
-# Detailed routing of the changed nets, then fillers and supplies again
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-extract_both 5_4_eco_after
+puts "ECO: $swaps flavour swaps in all"
 figures "after"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
