@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/ercolano.sdc flow/repair.sdc
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
-GLOBAL_INPUTS := flow/scan_stitch.tcl
+GLOBAL_INPUTS := flow/scan_stitch.tcl flow/common.tcl
 CTS_INPUTS := flow/cts.tcl flow/chain_east.tcl flow/cts_post.tcl flow/ercolano.sdc flow/repair.sdc
 ROUTE_INPUTS := flow/route.tcl flow/route_post.tcl
 ECO_INPUTS := flow/eco.tcl

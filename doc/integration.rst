@@ -15,11 +15,10 @@ copies.
 Outline and placement
 =====================
 
-The die is about 112 um wide and 179 um tall, with the core 0.540 um inside
-it on every side. Synthesis sets the size (56% utilization, height 1.6 times
-the width), so it moves a little with the RTL, and the exact outline and pin
-positions are those of the LEF view. The positions below are from the present
-placement.
+The die is 112.050 um wide and 178.740 um tall (20,027.8 um²), with the core
+0.540 um inside it on every side. The outline was fixed at RTL freeze, so
+the LEF view's outline and pin positions hold for every later build of the
+same RTL.
 
 Copy ``k`` (``k`` = 0 at the west end) is placed at ``x = k * W`` with the
 same ``y`` for all twelve, where ``W`` is the die width, in orientation R0.
@@ -76,9 +75,19 @@ and the centre height of every chain pin as placed.
 Each copy registers ``chain_in`` at its west edge and drives ``chain_out``
 from a register at its east edge, so a word takes exactly two ``clk`` cycles
 through a copy, and copy ``k`` sees on its ``chain_in`` a word that copy 0
-received ``2k`` cycles earlier. The chip's loader drives copy 0's
+received ``2k`` cycles earlier. A word leaves copy 11's ``chain_out`` 24
+cycles after it entered copy 0. The chip's loader drives copy 0's
 ``chain_in`` with a word, valid or idle, in every cycle. The east end of copy
 11 needs no load beyond its pins and may be left open or observed.
+
+Resets and configuration travel along the row in the same order. The core
+reset of every copy must be released before the first table burst enters
+copy 0, since a copy in reset forwards chain words without writing them.
+Each copy must also have its ``STRIPE`` written and landed (see *Software
+sequences*) before any burst for it passes, and a burst for copy ``k``
+reaches it ``2k`` cycles after copy 0 took it. A broadcast burst (stripe 15)
+is written by each copy as it passes, so copy 11 holds the table 22 cycles
+after copy 0.
 
 The seam between two copies is a path from one copy's east register to the
 next copy's west register, with nothing but the two copies' port buffers on

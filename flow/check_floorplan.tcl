@@ -234,30 +234,7 @@ result [expr {![llength $outside_band]}] "chain pins between u_density and u_sho
 result [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER) (M7)"
 
 # Scan chains: scan_in through SI and QN, buffers and inverters aside, to scan_out, one clock each
-proc clock_port {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm CLK] getNet]
-      continue
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { lappend inputs $iterm }
-    }
-    if {[llength $inputs] != 1} { return "" }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
-}
+source $::env(ERCOLANO_ROOT)/flow/common.tcl
 
 # The scan pins and scan outputs that a net reaches through buffers and inverters
 proc scan_loads {net} {
