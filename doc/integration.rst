@@ -373,6 +373,50 @@ three checks on damaged copies of the views (a moved chain pin, a missing
 obstruction, slowed and sped-up arcs, a wrong clock latency), and each must
 fail.
 
+Port budgets
+============
+
+Every port but the clocks, resets and test pins is timed against a budget,
+the external delay that the block leaves to the chip, counted from the mean
+arrival of its clock at the block's port registers. The budgets and the
+register behind each port are listed in the interface specification,
+section *Ports*. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Register inside
+   * - ``chain_in``, ``chain_out``
+     - ``clk``
+     - 320 ps, 2 fF load
+     - west and east chain registers
+   * - ``ref_*``
+     - ``clk``
+     - 455 ps
+     - walker's input register and ``ref_tready``
+   * - ``shot_*``
+     - ``clk``
+     - 410 ps
+     - emitter's output pair
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.6 ns
+     - slave's registers
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chains 0 to 6), ``hclk`` (chain 7)
+     - 303 ps in scan shift
+     - first and last flop of each chain
+
+Two inputs reach logic before a register. ``shot_tready`` drives the enables
+of the output register and its skid buffer, and the AHB-Lite address phase
+is decoded into the ``ahb_hreadyout`` register. Both fit their budgets with
+the rest of the period. The port registers sit within 30 ps of their clock's
+mean arrival at every corner, so the budgets hold for the chip whatever the
+block's tree does inside.
+
 AHB-Lite slave
 ==============
 
@@ -435,3 +479,20 @@ After a fabric reset alone, the copy keeps working with its old configuration
 while the registers read zero. Software holds the reference source, waits
 until ``STATUS`` bit 2 reads 0, and writes ``STRIPE``, ``WINDOW_X``,
 ``WINDOW_Y``, ``TILE_SHIFT`` and finally ``CTRL``.
+
+Estimates and what was not run
+==============================
+
+The SRAMs are the platform's fake macros, with typical timing only. Every
+path that touches them is timed with that view at all three corners and a
+10% derate in place of the 5% of the standard cells, so those slacks are
+estimates. The register files' Liberty power is the fake model's, and
+sign-off adds the specification's 1.5 mW for each SRAM on top, so the IR
+drop at the macros is an estimate as well.
+
+The block's IR drop was analysed only from the feed points assumed above.
+No dynamic drop, electromigration or current-density analysis was run. No
+ATPG was run. The scan chains were checked for shift only. The Liberty views
+have no arcs on ``scan_en`` and ``test_mode``, and their supply pins are
+plain pins, not ``pg_pin`` groups. The seam in scan shift was timed with the
+functional arcs.

@@ -16,7 +16,8 @@ foreach corner {slow fast} {
 }
 
 # Hold is repaired to this margin (ps), and a cell is slowed only where setup keeps the larger one.
-set hold_target 2.0
+# Hold inside a block reads 4 to 6 ps worse in flat timing at the top than alone, hence 6 ps.
+set hold_target 6.0
 set setup_reserve 40.0
 
 proc figures {label} {
