@@ -31,7 +31,9 @@ proc figures {label} {
 # The same cell one flavour faster or slower, or "" at the end of the range
 proc flavour {inst step} {
   set order {R L SL}
-  set name [get_property [get_cells $inst] ref_name]
+  set cell [get_cells -quiet $inst]
+  if {![llength $cell]} { return "" }
+  set name [get_property $cell ref_name]
   if {![regexp {^(\w+)_ASAP7_75t_(R|L|SL)$} $name -> base vt]} { return "" }
   set index [expr {[lsearch $order $vt] + $step}]
   if {$index < 0 || $index >= [llength $order]} { return "" }
@@ -57,6 +59,8 @@ proc data_cells {path_end} {
     set inst [$pin instance]
     if {$inst eq "NULL"} break
     set name [get_full_name $inst]
+    # A port's pin belongs to the top instance, which has no name and no flavour
+    if {$name eq ""} continue
     if {$name ni $cells} { lappend cells $name }
     if {[get_name [$pin port]] eq "CLK"} break
   }
