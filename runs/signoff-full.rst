@@ -184,3 +184,38 @@ leaves them, and ``u_emitter/net4886`` is still one net of 85 loads, whose
 slew the repair estimate puts under the margin. What remains stands in
 ``signoff/pending``. The boundary check's hold misses come from the model
 writer, which gives each output one arc for setup and hold alike.
+
+Run ``full-3``
+--------------
+
+``make signoff`` from a clean checkout of ``80beef0``, on a newly built
+machine, with every fix of the closure work: fixed outline, clock gates
+cloned by location, a fanout bound of 32 in repair, scan chains stitched by
+clock gate, the SRAM power grids, and the ECO stage with a 6 ps hold target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - clock tree
+     - 1,523 hold buffers; 57 more after global route
+   * - global route
+     - setup +0.1 ps, hold +10.0 ps (flow's estimate)
+   * - detailed route
+     - 0 violations after the last iteration
+   * - ECO, before
+     - setup +24.6 ps, hold +0.8 ps, 0 slew violations (extracted, both
+       corners)
+
+The ECO stage stopped with ``STA-2200``: a hold path that ends on an output
+port gave the top instance, which has no name, as a cell to slow down.
+Commit ``022d217`` skips it, and the stage was run again on the same routed
+database: 3 swaps, hold +6.9 ps. In that session the setup figure after the
+swaps read -664.2 ps on one endpoint. A new session on the written database,
+with the same extracted parasitics, reads setup +24.6 ps at SS with the
+worst path ``u_lookup/decide_key[48]`` to ``u_lookup/lru[32]``, so the
+figure in the ECO session is stale timing after ``replace_cell``; the ECO
+script's own figures after a swap are therefore not trusted, and the stage
+is judged by the sign-off run that follows it. This is an open weakness of
+``flow/eco.tcl``.
