@@ -219,3 +219,14 @@ figure in the ECO session is stale timing after ``replace_cell``; the ECO
 script's own figures after a swap are therefore not trusted, and the stage
 is judged by the sign-off run that follows it. This is an open weakness of
 ``flow/eco.tcl``.
+
+Sign-off of ``full-3``: ``SIGNOFF FAIL``, 24 passed; failed ``routing``
+(Min_Area M2 13,296, Corner_Spacing M2 360, M3 2,362, M4 348 and more,
+although the router ended with 0 violations), ``drc`` (V1.M2.EN.2 11,257,
+M3.S.6 699, M2.S.6 121, V1.S.3 3, 17 wires missing from the GDS), ``lvs``
+(the same 17 wires), ``ir`` (only because the pending rows were no longer
+needed: the drop now passes) and ``record`` (figures changed). ``clocks``
+and ``electrical`` pass. The cause of the routing and DRC markers was not
+found. Own checks all pass: insertion 294.0 ps, skew 32.4 ps, chain spread
+19.5 ps at SS; boundary within 2.6 ps at SS, TT and FF; abutment hold
++86.4 ps at FF; SLVT 18.9%.
