@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/p
 GLOBAL_INPUTS := flow/scan_stitch.tcl flow/common.tcl
 CTS_INPUTS := flow/cts.tcl flow/chain_east.tcl flow/cts_post.tcl flow/ercolano.sdc flow/repair.sdc
 ROUTE_INPUTS := flow/route.tcl flow/route_post.tcl
-ECO_INPUTS := flow/eco.tcl
+ECO_INPUTS := flow/eco_spef.tcl flow/eco.tcl
 VIEWS_INPUTS := flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/func.sdc flow/shift.sdc flow/ercolano.sdc \
 	signoff/checks/corner_libs.tcl
 
@@ -111,6 +111,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 # ECO on the routed database: slew, hold and setup that extracted timing still shows are repaired, and
 # only the changed nets are routed again. With nothing to repair the database passes through.
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 

@@ -7,10 +7,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_routed.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics, read once for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+# Parasitics extracted by flow/eco_spef.tcl in a session of its own, since extraction drops the
+# router's patches from the database that this stage writes; read once for each corner
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
