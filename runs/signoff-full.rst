@@ -230,3 +230,18 @@ and ``electrical`` pass. The cause of the routing and DRC markers was not
 found. Own checks all pass: insertion 294.0 ps, skew 32.4 ps, chain spread
 19.5 ps at SS; boundary within 2.6 ps at SS, TT and FF; abutment hold
 +86.4 ps at FF; SLVT 18.9%.
+
+Cause of the routing and DRC markers. ``flow/eco.tcl`` extracted the
+parasitics and then wrote ``5_route.odb`` from the same session, and
+``extract_parasitics`` drops the router's patches (the small shapes that
+meet minimum area and via enclosure) from the database in memory. On the
+flow's stock ``gcd`` design for the same platform, routed at four threads on
+this machine, the DEF written from ``5_route.odb`` held 566 ``RECT`` patches,
+and the DEF written from the same database after ``extract_parasitics``
+held 59. Min_Area, corner spacing and ``V1.M2.EN.2`` are the rules that
+those patches meet, and runs ``full-1`` and ``full-2``, whose final database
+was written before any extraction, had none of these markers. Commit
+``60c9f21`` moves the extraction into ``flow/eco_spef.tcl``, a session that
+writes only the SPEF; the ECO session reads it and writes the database.
+Whether the 17 wires missing from the GDS have the same cause is decided by
+the next run.
