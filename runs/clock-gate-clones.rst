@@ -89,3 +89,9 @@ same constraints as sign-off (this reproduces sign-off's 60.812 ps on
 The chain registers' spread nearly doubled and is now within 4 ps of its 30 ps
 limit. The west and east chain registers are ungated, so the clones change
 them only through the shape of the main tree, which now has 112 more sinks.
+
+Run ``full-4`` (``make signoff`` from a clean checkout of ``60c9f21``,
+stitching by clock gate included): sign-off's worst clock-pin slew at TT is
+19.6 ps (``u_lookup/g_slot[5].word[67]``), ``clocks`` passes, and the own
+clock check reads 294.0 ps of insertion and 32.4 ps of skew at SS, and the
+chain registers within 19.5 ps at SS and 18.3 ps at FF.

@@ -365,3 +365,40 @@ receives ``clk`` with ``SE`` at 1, yet its ``QN`` carries no arrival. We did
 not find out why. The SRAM clock experiment was run once, from the placement
 of the first version of the stitching, and its effect on the routed tree was
 not measured.
+
+Run ``full-4``
+--------------
+
+``make signoff`` from a clean checkout of ``60c9f21`` carried the stitching
+by clock gate and Hilbert curve, the clock gate clones and the fanout bound.
+The post-tree repair inserted 1,523 hold buffers (run ``full-2``: 4,463),
+global routing 57 more, and the ECO stage swapped 3 cells to a slower
+flavour, which took the flow's own hold figure from +0.8 ps to +6.9 ps.
+Sign-off read the routed block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``full-2``
+     - ``full-4``
+   * - hold buffers, post-tree repair and routing
+     - 4,463 and 170
+     - 1,523 and 57
+   * - placed cells, cell area
+     - 48,045, 6,563 um²
+     - 46,001, 6,439 um²
+   * - hold slack at FF, SS (sign-off, both modes)
+     - +1.3 ps, not recorded
+     - +4.5 ps, +14.6 ps
+   * - setup slack at SS (sign-off)
+     - +6.2 ps
+     - +24.6 ps
+
+The worst hold path at every corner is ``scan_in[5]`` to the ``SI`` pin of
+``u_chain/g_directory[60].row[4]``, a path from an input port. Hold inside the
+block keeps 4.5 ps at FF. The ECO's target of 6 ps (``flow/eco.tcl``: hold
+inside a block can read 4 to 6 ps worse in flat timing at the top than alone)
+was met in the flow's own figure and reads 1.5 ps less in sign-off, so the
+chip's flat timing may find hold misses of up to 1.5 ps inside a copy. The class and unit
+breakdown above was not taken again on ``full-4``.

@@ -191,3 +191,46 @@ figures.
 Not checked here: detailed routing, sign-off's DRC (cut spacing on V4, V5
 and V6 included) and sign-off's ``ir`` on a database routed with the new
 grid. These come with the next full run.
+
+Run ``full-4``
+--------------
+
+``make signoff`` from a clean checkout of ``60c9f21`` routed the block with
+the final ``flow/pdn.tcl``. Sign-off's ``ir`` passed: 1.7587% (11.1 mV) on
+VDD and 1.7271% (10.9 mV) on VSS, both at ``u_tag0``. Its DRC passed too,
+with no marker on V4, V5 or V6 outside the rules that stock blocks break.
+The worst drop by class, read from sign-off's ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` of that run (a pin's drop over the 0.63 V that
+sign-off's percentages are taken of):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - VDD ``full-2`` (%)
+     - VDD ``full-4`` (%)
+     - VSS ``full-2`` (%)
+     - VSS ``full-4`` (%)
+     - Share of 2% (``full-4``, VDD / VSS)
+   * - Register files (``u_tag0``, ``u_tag1``)
+     - 3.62
+     - 1.76
+     - 3.35
+     - 1.73
+     - 88% / 86%
+   * - Other SRAMs
+     - 1.01
+     - 0.60
+     - 1.06
+     - 0.53
+     - 30% / 27%
+   * - Standard cells
+     - 1.37
+     - 1.27
+     - 1.09
+     - 1.03
+     - 64% / 52%
+
+The block takes 1.76% of the specification's 3%, under the plan's 2%, and
+leaves 1.24% for the chip's grid. The worst standard cells are again the
+clock buffers of ``u_tag0``'s read and write clocks.

@@ -16,3 +16,4 @@ full-1-record,signoff-full.rst,sign-off with --record,+10.7,0,+1.6,0,0,48024,656
 full-2,signoff-full.rst,GDS and sign-off,+6.2,0,+1.3,0,0,48045,6563,17.2,SIGNOFF OPEN: ir 3.62%; clock pin slew 60.8 ps at TT; 12 pins at 330 ps slew at FF; views without derates
 clones-1,clock-gate-clones.rst,detailed routing; sign-off clocks electrical slack only,+24.8,0,+2.8,0,0,,,,clock pin slew 17.8 ps at TT; signal slew 218.6 ps at FF; clock gate clones and max fanout 32
 full-3,signoff-full.rst,ECO and GDS; sign-off run started,+24.6,0,+6.9,0,0,,,,make signoff from a clean checkout of 80beef0 stopped at the ECO (output-port path); ECO rerun at 022d217: 3 swaps; detailed route 0 violations
+full-4,signoff-full.rst,GDS and sign-off with --record,+24.6,0,+4.5,0,0,46001,6439,18.9,SIGNOFF PASS with --record at 60c9f21; own checks 7 of 7; IR 1.76%; clock pin slew 19.6 ps at TT; boundary within 2.6 ps

@@ -55,3 +55,8 @@ The ECO stage after routing (``flow/eco.tcl``) was also tried on the routed
 database of ``full-2``: swapping the ``BUFx10`` to SLVT brought the net from
 12 to 10 pins over the limit, and no faster flavour was left. The fanout
 bound is the fix.
+
+Run ``full-4`` (``make signoff`` from a clean checkout of ``60c9f21``):
+sign-off's ``electrical`` passes at every corner in both modes, with the
+worst signal slew 250.5 ps at SS (``u_chain/_4376_/A``) and 212.9 ps at FF
+(``u_lookup/place5473/A``), against 320 ps.

@@ -245,3 +245,67 @@ was written before any extraction, had none of these markers. Commit
 writes only the SPEF; the ECO session reads it and writes the database.
 Whether the 17 wires missing from the GDS have the same cause is decided by
 the next run.
+
+Run ``full-4``
+--------------
+
+``make signoff`` from a clean checkout of ``60c9f21`` on this machine, with
+NUM_CORES = 8. Every stage up to the ECO repeated ``full-3`` figure for
+figure (1,523 and 57 hold buffers, global route +0.1 ps and +10.0 ps, 0
+detailed-route violations after 1 h 47 min, the same 3 ECO swaps), as a run
+at a fixed thread count should. The ECO session again printed -664.2 ps of
+setup after its swaps, and sign-off read +24.6 ps on the written database.
+
+Sign-off (``signoff run signoff/ercolano.toml --out build/signoff-full``)
+gave ``SIGNOFF FAIL``: 28 passed, and only ``record`` failed, on the figures
+that had moved since ``full-2`` (miss cost 9 cycles against 6, now measured
+over the whole stream; setup +24.6 ps against +6.2 ps; wire length
+256,947 um against 247,932 um). ``routing`` (0 violations, 0 opens, 0
+shorts), ``drc`` (0 markers outside the 17 rules that stock blocks break; no
+wire of the database missing from the GDS) and ``lvs`` pass, so the 17
+missing wires of ``full-3`` had the same cause as its markers. ``--record``
+on the same build wrote ``runs/signoff.csv`` and gave::
+
+  SIGNOFF PASS ercolano: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+``lock`` reads not applicable in that checkout only because the clean clone
+has no locked copy beside it to compare; ``signoff lock`` in the working
+checkout gives ``LOCK PASS``. The project's own checks (``make own-checks``)
+gave 7 passed, 0 failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``full-2``
+     - ``full-4``
+   * - setup slack at SS, hold slack at FF
+     - +6.2 ps, +1.3 ps
+     - +24.6 ps, +4.5 ps
+   * - static IR drop, VDD and VSS
+     - 3.62%, 3.35%
+     - 1.76%, 1.73%
+   * - clock pin slew at TT
+     - 60.8 ps
+     - 19.6 ps
+   * - worst signal slew
+     - 330.3 ps at FF
+     - 250.5 ps at SS, 212.9 ps at FF
+   * - boundary check, worst difference at SS (early and late views)
+     - 22.9 ps (hold, late view only)
+     - 2.6 ps
+   * - hold buffers, post-tree repair and routing
+     - 4,463 and 170
+     - 1,523 and 57
+   * - placed cells, cell area, utilization
+     - 48,045, 6,563 um²
+     - 46,001, 6,439 um², 58.5%
+   * - power at the workload, SRAMs in it
+     - 51.7 mW, 38.4 mW
+     - 52.2 mW, 38.4 mW
+   * - ``clk`` insertion and skew at SS (own check)
+     - 278.1 ps, 35.9 ps
+     - 294.0 ps, 32.4 ps
+   * - SLVT share (own check)
+     - 17.2%
+     - 18.9%

@@ -1,17 +1,17 @@
 name,figure,value
 ercolano,bench_hit_latency_cycles,14
 ercolano,bench_hit_shots_per_kcycle,2000
-ercolano,bench_miss_cost_cycles,6
-ercolano,cell_area_um2,6563.41
+ercolano,bench_miss_cost_cycles,9
+ercolano,cell_area_um2,6439.07
 ercolano,core_area_um2,19714.9
 ercolano,die_area_um2,20027.8
 ercolano,excepted_endpoints,2340
 ercolano,exceptions,12
-ercolano,hold_slack_ns,0.001316
+ercolano,hold_slack_ns,0.004484
 ercolano,max_delays_ns,14.909
 ercolano,period_ns,0.909
-ercolano,power_mw,51.7191
-ercolano,setup_slack_ns,0.006225
+ercolano,power_mw,52.2366
+ercolano,setup_slack_ns,0.024646
 ercolano,synth_cells,42850
-ercolano,timed_endpoints,31846
-ercolano,wire_length_um,247932
+ercolano,timed_endpoints,32064
+ercolano,wire_length_um,256947

@@ -46,3 +46,41 @@ optimistic for hold at the outputs by that much. The abutment check, which
 times the chain seam from the views, keeps 92.0 ps of hold slack at FF and
 196.3 ps at SS on the new views, well above that error. The boundary check stays open in
 ``signoff/pending``.
+
+Early and late views
+--------------------
+
+The views now come in pairs (``flow/views_liberty.tcl``): the late view as
+the model writer gives it, and an early view whose clock-to-output tables
+are moved down by the block's own difference between its late and its early
+arrival at each output. The boundary check reads the early view for min
+paths. Run ``full-4`` (``make signoff`` from a clean checkout of
+``60c9f21``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arcs beyond 10 ps
+     - Worst setup difference
+     - Worst hold difference
+     - Early before late, most
+   * - SS
+     - 0 of 1,992
+     - +2.6 ps (``shot_tdata[77]``)
+     - -2.6 ps
+     - 22.7 ps
+   * - TT
+     - 0 of 1,992
+     - +2.3 ps
+     - -2.3 ps
+     - 15.9 ps
+   * - FF
+     - 0 of 1,992
+     - +2.2 ps
+     - -2.2 ps
+     - 11.9 ps
+
+The boundary check passes at every corner. The abutment check reads the
+same pair of views and keeps 174.8 ps of hold at the seam at SS and 86.4 ps
+at FF.
