@@ -45,7 +45,7 @@ on the west side, bit 0 lowest, two M4 tracks (0.096 um) apart. Each pin is
 
    y_i = y_0 + 0.096\,i \ \mathrm{um}, \qquad i = 0 \ldots 70
 
-where ``y0`` is the centre of bit 0, 43.596 um in run ``full-2``. For
+where ``y0`` is the centre of bit 0, 43.596 um in run ``full-4``. For
 example, payload bit 37 sits 3.552 um above bit 0 on both edges. The chain
 pin order file of the hand-off (``ercolano_chain_pins.txt``) lists the layer
 and the centre height of every chain pin as placed.
@@ -105,7 +105,7 @@ functional mode (909 ps) and in scan shift (10 ns), with the specification's
 uncertainty (27 ps setup, 8 ps hold) and 5% OCV on the views' arcs. Both
 copies are clocked from one ideal point, so the hold slack it reports is the
 margin that the chip's tree may spend on skew between neighbouring copies
-(the east copy's ``clk`` later than the west copy's). Run ``full-2`` gave:
+(the east copy's ``clk`` later than the west copy's). Run ``full-4`` gave:
 
 .. list-table::
    :header-rows: 1
@@ -114,14 +114,14 @@ margin that the chip's tree may spend on skew between neighbouring copies
      - Setup slack at 909 ps
      - Hold slack, both modes
    * - SS
-     - 485.0 ps
-     - 184.5 ps
+     - 515.2 ps
+     - 174.8 ps
    * - TT
-     - 616.2 ps
-     - 122.2 ps
+     - 633.0 ps
+     - 119.6 ps
    * - FF
-     - 687.1 ps
-     - 84.7 ps
+     - 695.9 ps
+     - 86.4 ps
 
 The chip must therefore keep the ``clk`` skew between neighbouring copies
 below the FF figure. In scan shift the seam is timed with the functional
@@ -178,7 +178,7 @@ each clock pin, which are the earliest and the latest arrival of the rising
 edge at the block's registers. The chip's clock tree synthesis should take
 them as the insertion delay of the pin when it balances the copies against
 its other sinks. The twelve copies are identical, so for the seams alone it is enough
-that their ``clk`` pins see the same arrival. Run ``full-2`` gave, for the
+that their ``clk`` pins see the same arrival. Run ``full-4`` gave, for the
 rising edge:
 
 .. list-table::
@@ -188,14 +188,14 @@ rising edge:
      - ``clk``, earliest to latest
      - ``hclk``, earliest to latest
    * - SS
-     - 201.5 to 250.2 ps
-     - 75.1 to 86.1 ps
+     - 212.9 to 254.7 ps
+     - 73.1 to 81.6 ps
    * - TT
-     - 155.5 to 195.4 ps
-     - 57.6 to 66.2 ps
+     - 165.6 to 203.8 ps
+     - 56.2 to 62.8 ps
    * - FF
-     - 130.2 to 166.3 ps
-     - 48.0 to 55.4 ps
+     - 138.7 to 178.0 ps
+     - 47.2 to 52.5 ps
 
 The boundary check (``make check-boundary``) compares these values with the
 routed tree at each corner and prints the ``clk`` range.
@@ -253,11 +253,12 @@ and 88 for VSS in the present placement), and these points are the sources of
 the block's static IR-drop analysis (the ``[power]`` settings of its sign-off
 configuration). Sign-off adds the specification's 1.5 mW for each of the
 seven SRAM macros to the power that their Liberty views give at the
-workload. The specification allows 3% of static drop per rail. The routed
-block of run ``full-1`` reads 3.62% on VDD and 3.35% on VSS at ``u_tag1``,
-so this target is still open. The drops of the block and
-the chip grid add, so the block aims at 2% from these feed points and leaves
-1% for the chip's M8 and M9 grid and its bumps. A chip grid with a coarser M8
+workload. The specification allows 3% of static drop per rail. The drops
+of the block and the chip grid add, so the block aims at 2% from these feed
+points and leaves 1% for the chip's M8 and M9 grid and its bumps. The routed
+block of run ``full-4`` reads 1.76% (11.1 mV) on VDD and 1.73% (10.9 mV) on
+VSS, both at the register file ``u_tag0``, so the block takes 1.76% of the
+3% and leaves 1.24% to the chip. A chip grid with a coarser M8
 pitch, or with straps that miss some M7 pins, lengthens the path inside the
 block, and the block's drop must then be analysed again with those sources.
 
@@ -313,7 +314,7 @@ matter when the chip is timed from the views:
   hold at the receiving register look better than it is. The early view is
   the late one with each clock-to-output table moved down by the block's own
   difference between its late and early arrival at that output (up to
-  23.0 ps at SS, 16.0 ps at TT and 12.2 ps at FF in run ``full-2``). All
+  22.7 ps at SS, 15.9 ps at TT and 11.9 ps at FF in run ``full-4``). All
   other arcs are the same in both. The chip reads the pair for each corner,
   in OpenSTA with ``read_liberty -max ercolano_SS_late.lib`` and
   ``read_liberty -min ercolano_SS_early.lib``, or with ``-liberty_max`` and
@@ -327,7 +328,8 @@ The specification asks for boundary arcs within 10 ps of the block's own
 timing. The boundary check compares the setup and hold slack of every port,
 rise and fall, in the views with flat timing of the routed block at each
 corner, and the views' clock tree latency with the routed tree. For run
-``full-2``:
+``full-4`` (the last column from the same check run once more with the late
+view read for min paths as well):
 
 .. list-table::
    :header-rows: 1
@@ -338,20 +340,20 @@ corner, and the views' clock tree latency with the routed tree. For run
      - Arcs beyond 10 ps
      - Late view alone, arcs beyond 10 ps
    * - SS
-     - +3.0 ps
-     - -3.0 ps
-     - 0 of 1,992
-     - 509 (hold up to +22.9 ps)
-   * - TT
      - +2.6 ps
      - -2.6 ps
      - 0 of 1,992
-     - 39 (hold up to +15.8 ps)
-   * - FF
-     - +2.4 ps
-     - -2.4 ps
+     - 506 (hold up to +22.5 ps)
+   * - TT
+     - +2.3 ps
+     - -2.3 ps
      - 0 of 1,992
-     - 24 (hold up to +11.9 ps)
+     - 36 (hold up to +15.6 ps)
+   * - FF
+     - +2.2 ps
+     - -2.2 ps
+     - 0 of 1,992
+     - 24 (hold up to +11.6 ps)
 
 A positive difference means the view is optimistic. The last column reads
 the late view for min paths too, as the chip would with one view a corner.
@@ -489,6 +491,13 @@ path that touches them is timed with that view at all three corners and a
 estimates. The register files' Liberty power is the fake model's, and
 sign-off adds the specification's 1.5 mW for each SRAM on top, so the IR
 drop at the macros is an estimate as well.
+
+Hold inside the block keeps 4.5 ps at FF in sign-off of run ``full-4``
+(worst path from ``scan_in[5]`` to a chain register's ``SI``). The ECO stage
+aims at 6 ps by its own figure, because hold inside a block can read 4 to
+6 ps worse in flat timing at the top than in the block alone; its figure
+read 1.5 ps better than sign-off's, so flat timing of the chip may find hold
+misses of up to about 1.5 ps inside a copy, to be repaired at the chip.
 
 The block's IR drop was analysed only from the feed points assumed above.
 No dynamic drop, electromigration or current-density analysis was run. No
