@@ -142,6 +142,43 @@ $(STAMPS)/views.done: $(STAMPS)/views.sum
 	cp $(RESULTS)/6_final.spef $(VIEWS)/ercolano.spef
 	touch $@
 
+# Release 1.1: views of the ECO's routed database in build/views-eco1/, the functional ones as above and
+# the scan shift ones beside them (ercolano_shift_SS_late.lib and so on), which carry the arcs of scan_in,
+# scan_out and scan_en against the shift clocks. The ECO's results are hashed here, since this section
+# knows the ECO stage by its stamp alone.
+VIEWS_ECO1 := $(CURDIR)/build/views-eco1
+VIEWS_ECO1_RESULTS := $(WORK)/results/asap7/ercolano/eco1
+VIEWS_ECO1_INPUTS := flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/eco1_views_liberty.tcl \
+	flow/eco1_views_sdc.tcl flow/func.sdc flow/eco1_shift.sdc flow/ercolano.sdc flow/eco1_scan_en.sdc \
+	signoff/checks/corner_libs.tcl
+VIEWS_ECO1_RUN = VIEWS_DIR=$(VIEWS_ECO1) VIEWS_ODB=$(VIEWS_ECO1_RESULTS)/6_final.odb \
+	VIEWS_SPEF=$(VIEWS_ECO1_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) ERCOLANO_ROOT=$(CURDIR) \
+	openroad -exit -no_init -threads $(VIEWS_THREADS)
+
+$(STAMPS)/views_eco1.sum: $(STAMPS)/eco1.done FORCE
+	$(call hash_inputs,$(addprefix $(VIEWS_ECO1_RESULTS)/6_final.,odb spef gds) $(VIEWS_ECO1_INPUTS))
+
+$(STAMPS)/views_eco1.done: $(STAMPS)/views_eco1.sum
+	rm -rf $(VIEWS_ECO1)
+	mkdir -p $(VIEWS_ECO1)
+	for corner in SS TT FF; do \
+		for script in views_liberty eco1_views_liberty; do \
+			log=$(VIEWS_ECO1)/$${script}_$$corner.log; \
+			VIEWS_CORNER=$$corner $(VIEWS_ECO1_RUN) flow/$$script.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		done; \
+	done
+	VIEWS_MODE=func $(VIEWS_ECO1_RUN) flow/views_sdc.tcl > $(VIEWS_ECO1)/sdc_func.log 2>&1 || \
+		{ tail -20 $(VIEWS_ECO1)/sdc_func.log; exit 1; }
+	$(VIEWS_ECO1_RUN) flow/eco1_views_sdc.tcl > $(VIEWS_ECO1)/sdc_shift.log 2>&1 || \
+		{ tail -20 $(VIEWS_ECO1)/sdc_shift.log; exit 1; }
+	$(VIEWS_ECO1_RUN) flow/views.tcl > $(VIEWS_ECO1)/views.log 2>&1 || { tail -20 $(VIEWS_ECO1)/views.log; exit 1; }
+	cp $(VIEWS_ECO1_RESULTS)/6_final.gds $(VIEWS_ECO1)/ercolano.gds
+	cp $(VIEWS_ECO1_RESULTS)/6_final.spef $(VIEWS_ECO1)/ercolano.spef
+	touch $@
+
+.PHONY: views-eco1
+views-eco1: $(STAMPS)/views_eco1.done
+
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 global: $(STAMPS)/global.done
