@@ -14,6 +14,12 @@ BOUNDARY_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 CHECK_VIEWS ?= build/views
 VIEW_LIB_PATTERN ?= $(CHECK_VIEWS)/ercolano_%s_late.lib
 VIEW_EARLY_LIB_PATTERN ?= $(CHECK_VIEWS)/ercolano_%s_early.lib
+VIEW_SHIFT_LIB_PATTERN ?= $(CHECK_VIEWS)/ercolano_shift_%s_late.lib
+VIEW_SHIFT_EARLY_LIB_PATTERN ?= $(CHECK_VIEWS)/ercolano_shift_%s_early.lib
+
+# Modes whose own Liberty views the boundary and abutment checks must find, for example VIEW_MODES="func
+# shift" for the views of release 1.1. Left empty, the shift views are checked where they exist.
+VIEW_MODES ?=
 
 CHECKS_TOP := $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := openroad -exit -no_init -threads 4
@@ -59,21 +65,29 @@ check-views:
 check-boundary:
 	@mkdir -p $(CHECKS_WORK)/boundary; log=$(CHECKS_WORK)/boundary/boundary.log; \
 	BOUNDARY_ODB=$(BOUNDARY_ODB) VIEW_LIB_PATTERN=$(VIEW_LIB_PATTERN) VIEW_EARLY_LIB_PATTERN=$(VIEW_EARLY_LIB_PATTERN) \
-		BOUNDARY_WORK=$(CHECKS_WORK)/boundary \
+		VIEW_SHIFT_LIB_PATTERN=$(VIEW_SHIFT_LIB_PATTERN) VIEW_SHIFT_EARLY_LIB_PATTERN=$(VIEW_SHIFT_EARLY_LIB_PATTERN) \
+		VIEW_MODES='$(VIEW_MODES)' BOUNDARY_WORK=$(CHECKS_WORK)/boundary \
 		FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) signoff/checks/boundary_check.tcl > $$log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|NOTE|  )' $$log; \
 	grep -qE '^(PASS|FAIL) boundary' $$log || { echo "FAIL boundary: the script stopped, see $$log"; status=1; }; \
 	exit $$status
 
+# One session a corner and mode: the functional one checks the seam and times it in func, the shift one
+# times it in scan shift
 check-abutment:
 	@mkdir -p $(CHECKS_WORK)/abutment; status=0; \
 	for corner in SS TT FF; do \
-		log=$(CHECKS_WORK)/abutment/abutment_$$corner.log; \
-		ABUTMENT_CORNER=$$corner ABUTMENT_VIEWS=$(CHECK_VIEWS) ABUTMENT_WORK=$(CHECKS_WORK)/abutment FLOW_HOME=$(FLOW_HOME) \
-			$(CHECK_OPENROAD) signoff/checks/abutment_check.tcl > $$log 2>&1 || status=1; \
-		grep -E '^(PASS|FAIL|NOTE|  )' $$log; \
-		for part in "seam at" "abutment at $$corner in func" "abutment at $$corner in shift"; do \
-			grep -qE "^(PASS|FAIL) $$part" $$log || { echo "FAIL abutment at $$corner: no verdict on '$$part', see $$log"; status=1; }; \
+		for mode in func shift; do \
+			log=$(CHECKS_WORK)/abutment/abutment_$${corner}_$$mode.log; \
+			ABUTMENT_CORNER=$$corner ABUTMENT_MODE=$$mode ABUTMENT_VIEWS=$(CHECK_VIEWS) VIEW_MODES='$(VIEW_MODES)' \
+				ABUTMENT_WORK=$(CHECKS_WORK)/abutment FLOW_HOME=$(FLOW_HOME) \
+				$(CHECK_OPENROAD) signoff/checks/abutment_check.tcl > $$log 2>&1 || status=1; \
+			grep -E '^(PASS|FAIL|NOTE|  )' $$log; \
+			parts=("abutment at $$corner in $$mode"); \
+			if [ $$mode = func ]; then parts+=("seam at"); fi; \
+			for part in "$${parts[@]}"; do \
+				grep -qE "^(PASS|FAIL) $$part" $$log || { echo "FAIL abutment at $$corner: no verdict on '$$part', see $$log"; status=1; }; \
+			done; \
 		done; \
 	done; \
 	exit $$status
