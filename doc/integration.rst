@@ -215,6 +215,26 @@ inverting output only, so a chain with an odd number of flops returns the
 pattern inverted. The scan shift check (``make check-scan``) prints each
 chain's length and polarity for the current layout.
 
+``test_mode`` is a static input and is not timed. It may change only while
+``clk`` and ``hclk`` are stopped, or while ``rst_n`` and ``hresetn`` are held
+low and have been low for their minimum time given above. In the second case
+both inputs of each synchronizer's bypass are low, so the block's resets
+stay asserted through the change. No view has an arc for ``test_mode``,
+because every mode holds it constant (low in func, high in scan shift) and
+the model writer finds no path from a constant pin.
+
+In scan test ``scan_en`` switches between shift and capture while both
+clocks run at 100 MHz, so it is timed like the scan ports. From release 1.1
+the shift mode leaves it free, with a budget against ``clk`` and ``hclk``
+(see Port budgets). Inside the block it fans out through a buffer tree to the
+``SE`` pin of every scan flop and clock gate (7,410 and 284), and the tree is
+deep: on the routed database of run ``full-4`` the farthest ``SE`` is 3.4 ns
+behind the pin at SS. Capture is therefore timed at the shift clock only.
+The chip times the switch from the shift views (see Views). Run
+``scan-views`` timed this mode on that database, ahead of the ECO of
+release 1.1, and found ``scan_en`` 2.7 ps short of hold at FF on three scan
+flops next to its port buffer, which the ECO has to repair.
+
 Power
 =====
 
@@ -320,9 +340,22 @@ matter when the chip is timed from the views:
   ``read_liberty -min ercolano_SS_early.lib``, or with ``-liberty_max`` and
   ``-liberty_min`` of ``define_scene``.
 
-The scan ports have arcs in the functional views too, so scan shift can be
-timed from them with the shift mode's clocks. ``scan_en`` and ``test_mode``
-have no arcs, since the views are written with both held low.
+The scan ports have arcs in the functional views too, but ``scan_en`` has
+none there, since those views are written with it held low. Release 1.1
+adds a pair of scan shift views for each corner (``make views-eco1`` writes
+them into ``build/views-eco1/`` beside the functional views), for example
+``ercolano_shift_SS_late.lib`` and ``ercolano_shift_SS_early.lib``, and
+``ercolano_shift.sdc`` holds the matching constraints. They are written in
+the same way from the shift mode, with both clocks at 100 MHz, ``test_mode``
+high and ``scan_en`` free, and carry the setup and hold arcs of ``scan_in``
+and ``scan_en`` and the clock-to-output arcs of ``scan_out`` against ``clk``
+and ``hclk``, besides the functional ports at 100 MHz. For scan test the chip
+reads the shift pair in place of the functional pair and clocks its
+``scan_en`` driver with the shift clocks. One analysis then covers shift,
+capture and the switch between them, because the ``scan_en`` arcs hold the
+block's whole ``scan_en`` tree. The boundary and abutment checks read the
+shift views as well when ``VIEW_MODES="func shift"`` is given, with
+``CHECK_VIEWS=build/views-eco1`` and the ECO's database as ``BOUNDARY_ODB``.
 
 The specification asks for boundary arcs within 10 ps of the block's own
 timing. The boundary check compares the setup and hold slack of every port,
@@ -372,15 +405,16 @@ views against the late ones, and the clocks of the two SDC files. For other
 views or another database, name them with ``CHECK_VIEWS=`` and
 ``BOUNDARY_ODB=``. ``python3 signoff/checks/views_bad_inputs.py`` runs the
 three checks on damaged copies of the views (a moved chain pin, a missing
-obstruction, slowed and sped-up arcs, a wrong clock latency), and each must
-fail.
+obstruction, slowed and sped-up arcs, a wrong clock latency, and in the shift
+views a slowed ``scan_en`` arc and a missing file), and each must fail.
 
 Port budgets
 ============
 
 Every port but the clocks, resets and test pins is timed against a budget,
 the external delay that the block leaves to the chip, counted from the mean
-arrival of its clock at the block's port registers. The budgets and the
+arrival of its clock at the block's port registers. From release 1.1
+``scan_en`` has a budget too, in scan shift. The budgets and the
 register behind each port are listed in the interface specification,
 section *Ports*. In short:
 
@@ -409,8 +443,12 @@ section *Ports*. In short:
      - slave's registers
    * - ``scan_in``, ``scan_out``
      - ``clk`` (chains 0 to 6), ``hclk`` (chain 7)
-     - 303 ps in scan shift
+     - a third of the ``clk`` period: 303 ps in func, 3.333 ns in scan shift
      - first and last flop of each chain
+   * - ``scan_en``
+     - ``clk`` and ``hclk``
+     - 3.333 ns in scan shift, held low in func
+     - ``SE`` of every scan flop and clock gate
 
 Two inputs reach logic before a register. ``shot_tready`` drives the enables
 of the output register and its skid buffer, and the AHB-Lite address phase
@@ -501,7 +539,8 @@ misses of up to about 1.5 ps inside a copy, to be repaired at the chip.
 
 The block's IR drop was analysed only from the feed points assumed above.
 No dynamic drop, electromigration or current-density analysis was run. No
-ATPG was run. The scan chains were checked for shift only. The Liberty views
-have no arcs on ``scan_en`` and ``test_mode``, and their supply pins are
-plain pins, not ``pg_pin`` groups. The seam in scan shift was timed with the
-functional arcs.
+ATPG was run. The scan chains were checked for shift only. The functional
+Liberty views have no arcs on ``scan_en`` and ``test_mode``, the shift views
+none on ``test_mode``, and the supply pins of both are plain pins, not
+``pg_pin`` groups. Without the shift views the seam in scan shift is timed
+with the functional arcs.
