@@ -31,7 +31,7 @@ FINAL_ODB := $(RESULTS)/6_final.odb
 VIEWS := $(CURDIR)/build/views
 
 .PHONY: all synth floorplan global place ci-place early picture check-floorplan cases bench model ci \
-	picture-routed cts route eco gds views signoff own-checks clean-flow FORCE
+	picture-routed cts route eco eco1 gds views signoff own-checks clean-flow FORCE
 
 all: place
 
@@ -142,6 +142,25 @@ $(STAMPS)/views.done: $(STAMPS)/views.sum
 	cp $(RESULTS)/6_final.spef $(VIEWS)/ercolano.spef
 	touch $@
 
+# Release 1.1: hold ECO on release 1.0's routed database, as a variant of its own that starts from a copy
+# of 1.0's final database and parasitics. The final report, SPEF, netlist and GDS follow as for 1.0.
+ECO1_RESULTS := $(WORK)/results/asap7/ercolano/eco1
+ECO1_INPUTS := flow/eco1.tcl flow/func.sdc flow/eco1_shift.sdc flow/ercolano.sdc flow/eco1_scan_en.sdc flow/route.tcl
+ORFS_ECO1 := $(ORFS) FLOW_VARIANT=eco1
+
+$(STAMPS)/eco1.sum: $(STAMPS)/gds.done FORCE
+	$(call hash_inputs,$(STAMPS)/gds.sum $(ECO1_INPUTS))
+
+$(STAMPS)/eco1.done: $(STAMPS)/eco1.sum
+	rm -rf $(ECO1_RESULTS)
+	mkdir -p $(ECO1_RESULTS)
+	cp $(FINAL_ODB) $(ECO1_RESULTS)/6_0_start.odb
+	cp $(RESULTS)/6_final.spef $(ECO1_RESULTS)/6_0_start.spef
+	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1
+	$(ORFS_ECO1) do-6_final.sdc do-6_report
+	$(ORFS_ECO1) do-gds
+	touch $@
+
 # Release 1.1: views of the ECO's routed database in build/views-eco1/, the functional ones as above and
 # the scan shift ones beside them (ercolano_shift_SS_late.lib and so on), which carry the arcs of scan_in,
 # scan_out and scan_en against the shift clocks. The ECO's results are hashed here, since this section
@@ -188,6 +207,7 @@ route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 gds: $(STAMPS)/gds.done
 views: $(STAMPS)/views.done
+eco1: $(STAMPS)/eco1.done
 
 # What CI runs: the flow through global placement, then the constraint, macro and supply checks
 ci-place: global
@@ -231,14 +251,20 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Everything from a clean work folder to GDS and the views, then the whole sign-off run and the
-# project's own checks. Both run even when the other fails. It takes hours, so CI leaves it out.
+# Release 1.0 and its ECO, release 1.1, from RTL to GDS and the views of each, then both sign-off runs and
+# the project's own checks on each database. Every stage whose inputs changed is built again, which from a
+# clean checkout is all of them. Each run goes on when one before it failed. It takes hours, so CI leaves it
+# out.
+ECO1_CHECKS := CHECKS_RESULTS=build/flow/results/asap7/ercolano/eco1 CHECK_VIEWS=build/views-eco1 \
+	CHECKS_WORK=build/checks-eco1 VIEW_MODES="func shift"
 signoff:
-	rm -rf $(WORK) $(VIEWS)
-	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory gds views eco1 views-eco1
 	@status=0; \
 	signoff run signoff/ercolano.toml --out build/signoff-full || status=1; \
-	if [ -f signoff/checks/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/ercolano_eco1.toml --out build/signoff-eco1 || status=1; \
+	if [ -f signoff/checks/checks.mk ]; then \
+		$(MAKE) --no-print-directory own-checks || status=1; \
+		$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS) || status=1; \
 	else echo "make signoff: signoff/checks/checks.mk is missing, so the own checks did not run"; status=1; fi; \
 	exit $$status
 

@@ -309,3 +309,27 @@ gave 7 passed, 0 failed.
    * - SLVT share (own check)
      - 17.2%
      - 18.9%
+
+Cause of the ECO session's stale figures
+----------------------------------------
+
+The ECO stage of ``full-3`` and ``full-4`` printed setup -664.2 ps and hold
++6.9 ps after its three swaps, where sign-off read +24.6 ps and +4.5 ps. We
+repeated the session on ``full-4``'s ``5_4_routed.odb`` and its SPEF. The
+same three swaps done one at a time, with ``worst_slack`` read after each,
+gave setup +24.6 ps and hold +4.3 ps, so the swaps and the parasitics are
+not the cause: ``replace_cell`` keeps each swapped instance's nets and their
+SPEF networks, as a flavour swap changes no pin. In the stage's own order
+(``find_timing_paths`` and ``slack_max`` on pins, then the swaps) the
+figures went stale. ``sta::worst_slack_vertex max`` then named
+``u_chain/g_directory[60].row[4]/SI`` at -664.2 ps, while
+``report_checks -to`` that pin read +432.7 ps, and ``find_timing_paths``
+found no endpoint under zero. After ``sta::arrivals_invalid`` the same
+session read setup +24.6 ps and hold +4.3 ps. OpenSTA's incremental
+worst-slack tracker had kept an endpoint slack from before the swaps. The
+session reads both corners from the one SPEF, as sign-off does with its own
+extraction, and its hold figure then lies 0.2 ps from sign-off's.
+
+``flow/eco.tcl`` stays as released. The release 1.1 ECO
+(``flow/eco1.tcl``) recomputes arrivals before every figure it steers by or
+prints.
