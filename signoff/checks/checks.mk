@@ -1,4 +1,5 @@
-# Own checks beside signoff: scan shift, reset, clock tree, SLVT share, views, view boundary and abutment
+# Own checks beside signoff: scan shift, reset, clock tree, SLVT share, views, view boundary, abutment and
+# flat timing of two abutted copies
 
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_RESULTS ?= build/flow/results/asap7/ercolano/base
@@ -14,11 +15,16 @@ BOUNDARY_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 CHECK_VIEWS ?= build/views
 VIEW_LIB_PATTERN ?= $(CHECK_VIEWS)/ercolano_%s_late.lib
 VIEW_EARLY_LIB_PATTERN ?= $(CHECK_VIEWS)/ercolano_%s_early.lib
+FLAT_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+FLAT_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
+# FLAT_BAD=spef leaves u_east's parasitics out, FLAT_BAD=seam puts 12 ns on seam bit 0; either must fail
+FLAT_BAD ?=
 
 CHECKS_TOP := $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := openroad -exit -no_init -threads 4
+CHECK_STA := sta -no_init -no_splash -exit
 
-.PHONY: own-checks check-scan check-reset check-clock check-slvt check-views check-boundary check-abutment
+.PHONY: own-checks check-scan check-reset check-clock check-slvt check-views check-boundary check-abutment check-flat
 
 # Each check prints its PASS, FAIL and NOTE lines and keeps its full log in $(CHECKS_WORK). A script that
 # stops without a verdict counts as a failure.
@@ -78,10 +84,25 @@ check-abutment:
 	done; \
 	exit $$status
 
+# Four sessions a corner, one thread each: the block alone and the abutted pair, in func and in shift
+check-flat:
+	@mkdir -p $(CHECKS_WORK)/flat; status=0; \
+	for corner in SS FF; do \
+		log=$(CHECKS_WORK)/flat/flat_$$corner.log; \
+		FLAT_CORNER=$$corner FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF) FLAT_BAD=$(FLAT_BAD) \
+			FLAT_WORK=$(CHECKS_WORK)/flat FLOW_HOME=$(FLOW_HOME) \
+			$(CHECK_STA) signoff/checks/flat_check.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|NOTE|DELTA|  )' $$log; \
+		for mode in func shift; do \
+			grep -qE "^(PASS|FAIL) flat at $$corner in $$mode" $$log || { echo "FAIL flat at $$corner in $$mode: no verdict, see $$log"; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+
 # All of them, each run even when one before it failed, and a count at the end
 own-checks:
 	@passed=0; failed=0; \
-	for check in check-scan check-reset check-clock check-slvt check-views check-boundary check-abutment; do \
+	for check in check-scan check-reset check-clock check-slvt check-views check-boundary check-abutment check-flat; do \
 		if $(MAKE) --no-print-directory -f $(CHECKS_TOP) $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "own-checks: make $$check failed"; fi; \
 	done; \
