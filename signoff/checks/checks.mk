@@ -17,8 +17,11 @@ VIEW_LIB_PATTERN ?= $(CHECK_VIEWS)/ercolano_%s_late.lib
 VIEW_EARLY_LIB_PATTERN ?= $(CHECK_VIEWS)/ercolano_%s_early.lib
 FLAT_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 FLAT_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
-# FLAT_BAD=spef leaves u_east's parasitics out, FLAT_BAD=seam puts 12 ns on seam bit 0; either must fail
+FLAT_CORNERS ?= SS FF
+# FLAT_BAD=spef leaves u_east's parasitics out, FLAT_BAD=seam puts 12 ns on seam bit 0; either must fail.
+# FLAT_ENDPOINTS names further endpoints (block names) whose worst paths the reports give in full.
 FLAT_BAD ?=
+FLAT_ENDPOINTS ?=
 
 CHECKS_TOP := $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := openroad -exit -no_init -threads 4
@@ -87,10 +90,10 @@ check-abutment:
 # Four sessions a corner, one thread each: the block alone and the abutted pair, in func and in shift
 check-flat:
 	@mkdir -p $(CHECKS_WORK)/flat; status=0; \
-	for corner in SS FF; do \
+	for corner in $(FLAT_CORNERS); do \
 		log=$(CHECKS_WORK)/flat/flat_$$corner.log; \
-		FLAT_CORNER=$$corner FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF) FLAT_BAD=$(FLAT_BAD) \
-			FLAT_WORK=$(CHECKS_WORK)/flat FLOW_HOME=$(FLOW_HOME) \
+		FLAT_CORNER=$$corner FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF) FLAT_BAD='$(FLAT_BAD)' \
+			FLAT_ENDPOINTS='$(FLAT_ENDPOINTS)' FLAT_WORK=$(CHECKS_WORK)/flat FLOW_HOME=$(FLOW_HOME) \
 			$(CHECK_STA) signoff/checks/flat_check.tcl > $$log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL|NOTE|DELTA|  )' $$log; \
 		for mode in func shift; do \

@@ -8,6 +8,7 @@ set spef $::env(FLAT_SPEF)
 set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "$root/build/checks/flat"}]
 set driver_cell [expr {[info exists ::env(FLAT_DRIVER)] ? $::env(FLAT_DRIVER) : "BUFx12f_ASAP7_75t_SL"}]
 set bad [expr {[info exists ::env(FLAT_BAD)] ? $::env(FLAT_BAD) : ""}]
+set traced [expr {[info exists ::env(FLAT_ENDPOINTS)] ? $::env(FLAT_ENDPOINTS) : ""}]
 if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
 set modes {func shift}
 set copies {west east}
@@ -88,7 +89,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
     read_verilog $work/flat_pair.v
     link_design flat_pair
     read_spef -path u_west $spef
-    if {$bad eq "spef"} {
+    if {"spef" in $bad} {
       puts "NOTE bad input: no parasitics inside u_east"
     } else {
       read_spef -path u_east $spef
@@ -189,7 +190,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
   }
 
   # Bad input: 12 ns on seam bit 0, beyond the period of either mode
-  if {$bad eq "seam" && $view eq "flat"} {
+  if {"seam" in $bad && $view eq "flat"} {
     set pins {}
     foreach net {u_west/chain_out[0] u_east/chain_in[0]} {
       lappend pins {*}[get_pins -of_objects [get_nets $net] -filter "is_hierarchical == 0"]
@@ -276,6 +277,21 @@ if {[info exists ::env(FLAT_SESSION)]} {
       -format full_clock_expanded -fields {slew cap} -digits 2 >> $report
   }
 
+  # Further endpoints named by their block names, in each copy of the pair
+  foreach name $traced {
+    set pins [expr {$view eq "alone" ? [list $name] : [list u_west/$name u_east/$name west_$name east_$name]}]
+    set found [concat [get_pins -quiet $pins] [get_ports -quiet $pins]]
+    foreach side {max min} {
+      set file [open $report a]
+      puts $file "\n==== $name [expr {$side eq "max" ? "setup" : "hold"}]"
+      close $file
+      if {[llength $found]} {
+        report_checks -to $found -path_delay $side -group_path_count [llength $found] -format full_clock_expanded \
+          -fields {slew cap} -digits 2 >> $report
+      }
+    }
+  }
+
   # Clock arrival at the registers
   foreach clock {clk hclk} {
     lassign [::clock_arrival::measure $clock] name pins means
@@ -301,9 +317,11 @@ foreach file [list $netlist $spef] {
     exit 1
   }
 }
-if {$bad ni {"" spef seam}} {
-  puts "FAIL flat at $corner: FLAT_BAD is '$bad', neither spef nor seam"
-  exit 1
+foreach word $bad {
+  if {$word ni {spef seam}} {
+    puts "FAIL flat at $corner: FLAT_BAD holds '$word', neither spef nor seam"
+    exit 1
+  }
 }
 file mkdir $work/liberty
 set ports [stand_in_database $netlist]
