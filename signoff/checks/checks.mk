@@ -18,7 +18,7 @@ VIEW_EARLY_LIB_PATTERN ?= $(CHECK_VIEWS)/ercolano_%s_early.lib
 FLAT_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 FLAT_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 FLAT_CORNERS ?= SS FF
-# FLAT_BAD=spef leaves u_east's parasitics out, FLAT_BAD=seam puts 12 ns on seam bit 0; either must fail.
+# FLAT_BAD=spef leaves u_east's parasitics out, FLAT_BAD=seam puts 12 ns on the wire of seam bit 0; either must fail.
 # FLAT_ENDPOINTS names further endpoints (block names) whose worst paths the reports give in full.
 FLAT_BAD ?=
 FLAT_ENDPOINTS ?=

@@ -196,8 +196,8 @@ if {[info exists ::env(FLAT_SESSION)]} {
       lappend pins {*}[get_pins -of_objects [get_nets $net] -filter "is_hierarchical == 0"]
     }
     lassign $pins driver load
-    set_annotated_delay -net -from $driver -to $load 12000
-    puts "NOTE bad input: 12 ns annotated from [get_full_name $driver] to [get_full_name $load]"
+    set_assigned_delay -net -from $driver -to $load 12000
+    puts "NOTE bad input: 12 ns assigned to the wire from [get_full_name $driver] to [get_full_name $load]"
   }
 
   # Kind of path: inside one copy, across the seam, or from or to a port with its budget (the outer
@@ -578,7 +578,10 @@ proc in_copy {side name} {
   expr {[string match */* $name] ? "u_$side/$name" : "${side}_$name"}
 }
 
-proc signed {value} { expr {$value eq "" ? "none" : [format %+.1f $value]} }
+proc signed {value} {
+  if {$value eq ""} { return none }
+  return [format %+.1f $value]
+}
 proc kind_slack {figures kind check} {
   expr {[dict exists $figures kind $kind $check] ? [lindex [dict get $figures kind $kind $check] 0] : ""}
 }
@@ -631,7 +634,7 @@ foreach mode $modes {
       foreach check {setup hold} {
         set slack [kind_slack [dict get $figures $mode $view] $kind $check]
         lappend pair "$check [signed $slack]"
-        if {$slack eq "" && ($kind ne "seam" || $mode eq "func")} { lappend errors "no $check path of the kind '$kind' $view" }
+        if {$slack eq ""} { lappend errors "no $check path of the kind '$kind' $view" }
         if {$view eq "flat" && $slack ne "" && $slack < 0} {
           lassign [dict get $flat kind $kind $check] slack violators endpoints start end
           lappend misses [format "%s %s %.1f ps at %s from %s, %d endpoints below 0" [string map {_ " "} $kind] $check \
@@ -662,6 +665,7 @@ foreach mode $modes {
   foreach check {setup hold} {
     set largest ""
     set compared 0
+    set ranges [dict create internal {} ports {}]
     dict for {endpoint sides} [dict get $flat_slacks $check] {
       if {![dict exists $alone_slacks $check $endpoint ""]} continue
       set alone_slack [lindex [dict get $alone_slacks $check $endpoint ""] 0]
@@ -670,6 +674,10 @@ foreach mode $modes {
         if {$flat_kind eq "seam"} continue
         incr compared
         set difference [expr {$flat_slack - $alone_slack}]
+        set group [expr {[string match *_internal $flat_kind] ? "internal" : "ports"}]
+        lassign [dict get $ranges $group] low high
+        dict set ranges $group [list [expr {$low eq "" ? $difference : min($low, $difference)}] \
+          [expr {$high eq "" ? $difference : max($high, $difference)}]]
         if {$largest eq "" || $difference < [lindex $largest 0]} {
           set largest [list $difference [in_copy $side $endpoint] $alone_slack $flat_slack]
         }
@@ -688,9 +696,13 @@ foreach mode $modes {
       continue
     }
     lassign $largest difference endpoint alone_slack flat_slack
-    puts [format "  %s %s %s inside the copies: worst %s ps flat, %s ps alone, difference %s ps; largest drop at one endpoint %s ps (%s, %s to %s ps; %d endpoints compared)" \
+    set spans [lmap group {internal ports} {
+      lassign [dict get $ranges $group] low high
+      expr {$low eq "" ? "$group none" : [format "%s %+.2f to %+.2f" $group $low $high]}
+    }]
+    puts [format "  %s %s %s, flat minus alone: worst inside a copy %s against %s ps (%s ps); at %d endpoints %s ps; largest drop %s ps at %s (%s to %s ps)" \
       $corner $mode $check [signed $flat_worst] [signed $alone_worst] [signed [expr {$flat_worst - $alone_worst}]] \
-      [signed $difference] $endpoint [signed $alone_slack] [signed $flat_slack] $compared]
+      $compared [join $spans {, }] [signed $difference] $endpoint [signed $alone_slack] [signed $flat_slack]]
     if {$check eq "hold"} {
       set inside $flat_worst
       puts [format "DELTA %s %s %.1f %.1f %+.1f %s" $corner $mode $alone_worst $flat_worst [expr {$flat_worst - $alone_worst}] $flat_end]
