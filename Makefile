@@ -256,7 +256,7 @@ ci:
 # clean checkout is all of them. Each run goes on when one before it failed. It takes hours, so CI leaves it
 # out.
 ECO1_CHECKS := CHECKS_RESULTS=build/flow/results/asap7/ercolano/eco1 CHECK_VIEWS=build/views-eco1 \
-	CHECKS_WORK=build/checks-eco1 VIEW_MODES="func shift"
+	CHECKS_WORK=build/checks-eco1 VIEW_MODES="func shift" FLAT_SHIFT_SDC="eco1_shift.sdc ercolano.sdc eco1_scan_en.sdc"
 signoff:
 	$(MAKE) --no-print-directory gds views eco1 views-eco1
 	@status=0; \
