@@ -39,7 +39,7 @@
       "+test=cache",
       "+test=held",
       "+test=load_traffic",
-      "+test=cases +case=counts+cells+window",
+      "+test=cases +case=counts+cells+window+dose",
       "+test=reload",
       "+test=registers"
     ]

@@ -483,6 +483,10 @@ def window():
     beats.append(at(1, 0, 0))
     beats.append(at(1, 0xFFFFFF, 0xFFFFFF))
 
+    # Pitches that use every bit of both pitch fields
+    for pitch in (0xFFFF, 0xAAAA, 0x5555):
+        beats.append(at(2, origin[0] + 16, origin[1] + 16, pitch, pitch, 3, 2))
+
     # Bands of placements across every edge, tiles -2 to 33
     left = origin[0] - 32
     bottom = origin[1] - 32
@@ -500,6 +504,13 @@ def window():
              at(1, small[0] - 3, small[1] + 30, 1, 1, 38, 4)]
     beats += tile_beats(small, 0, corners + outside_one, 0)
     beats.append(at(0, 0xFFFFFF, small[1]))
+
+    # Tiles far to the right and far above, beside every power of two, where
+    # one lost bit of a tile or word number would point into the window
+    for power in range(5, 24):
+        for tile in ((1 << power) - 1, (1 << power) + 2):
+            beats.append(at(1, small[0] + tile, small[1] + 13))
+            beats.append(at(1, small[0] + 13, small[1] + tile))
     case.send_refs(beats)
     case.drain()
 
@@ -827,6 +838,11 @@ def chain():
     directory += [cax.directory_entry(*entries.get(cell, (0, 1))) for cell in range(64)]
     words += cax.burst(cax.TABLE_DIRECTORY, 62, directory, STRIPE)
 
+    # Cells 0 and 1 again in a burst that the shot-table header below ends,
+    # with no last word, so the header must not be written as entry 2.
+    words.append(cax.chain_word(cax.header_payload(cax.TABLE_DIRECTORY, 0), STRIPE, header=True))
+    words += [cax.chain_word(cax.directory_entry(*entries[cell]), STRIPE) for cell in (0, 1)]
+
     # Shots from index 510 round to cell 1, which ends the burst
     cells = [random_cell(rng, count) for count in shots]
     top = random_cell(rng, 2)
@@ -920,6 +936,82 @@ def cells():
         case.drain()
 
     assert covered == set(range(1, 65))
+
+    # The last round's entries moved by one cell and written one burst an
+    # entry from cell 63 down to 0, so every entry is written after those
+    # above it, the reverse of the rounds.
+    moved = [entries[(cell + 1) % 64] for cell in range(64)]
+    words = []
+    for cell in range(63, -1, -1):
+        words += cax.burst(cax.TABLE_DIRECTORY, cell, [cax.directory_entry(*moved[cell])], STRIPE)
+    case.load(words)
+    beats = []
+    used = set()
+    for cell in range(64):
+        while True:
+            x, y = position(window, shift, rng.randrange(1, 31), rng.randrange(1, 31), rng)
+            taps, _ = case.block.taps(x, y)
+            cache_set = cax.set_index(cax.make_key(cell, taps))
+            if cache_set not in used:
+                used.add(cache_set)
+                break
+        beats.append(cax.reference_beat(cell, x, y))
+    placements = case.send_refs(beats)
+    assert all(p.miss for p in placements)
+    case.drain()
+    case.write()
+
+
+def dose():
+    case = Case("dose", 1011)
+    rng = case.random
+    window = (0x280000, 0x380000)
+    shift = 5
+    case.configure(window[0], window[1], shift)
+
+    # Around tile (10, 10) the nine taps are odd and sum to 255, around tile
+    # (20, 20) to 449. Class 0 weighs tap 8 twice and class 1 tap 0 twice,
+    # so both put S exactly on a multiple of 256 with every other product
+    # odd, and one unit less moves the correction index down. Class 2 weighs
+    # every tap once.
+    blocks = {(10, 10): [1, 63, 63, 63, 61, 1, 1, 1, 1], (20, 20): [63, 63, 63, 63, 63, 63, 7, 1, 63]}
+    tiles = random_tiles(rng, 1, 255)
+    for (column, row), taps in blocks.items():
+        assert all(q % 2 for q in taps)
+        for tap, q in enumerate(taps):
+            tiles[row + tap // 3 - 1][column + tap % 3 - 1] = 4 * q + rng.randrange(4)
+    weights = [[1] * 8 + [2], [2] + [1] * 8, [1] * 9, weight_sets(rng)[3]]
+    words = []
+    for weight_class, weight in enumerate(weights):
+        words += cax.burst(cax.TABLE_WEIGHTS, 16 * weight_class, weight, STRIPE)
+    words += cax.burst(cax.TABLE_CORRECTION, 0, correction_table(rng), STRIPE)
+    words += cax.burst(cax.TABLE_DENSITY, 0, density_words(tiles), STRIPE)
+
+    # Classes 0 and 1 in both banks, so that both lanes see every tap
+    classes = [0, 0, 1, 1, 2, 2, 3]
+    shots = []
+    for index, weight_class in enumerate(classes):
+        entry = cax.unpack_entry(random_shot(rng))
+        shots.append(cax.shot_entry(entry["offset_x"], entry["offset_y"], entry["width"], entry["height"],
+                                    rng.randrange(200, 256), weight_class, index == len(classes) - 1))
+    words += directory_burst({0: (0, len(shots))})
+    words += shot_bursts([(0, shots)])
+    case.load(words)
+
+    for (column, row), taps in blocks.items():
+        x, y = position(window, shift, column, row, rng)
+        found, _ = case.block.taps(x, y)
+        assert found == taps
+        total = cax.weighted_sum(weights[0], taps)
+        assert total == cax.weighted_sum(weights[1], taps) and total % 256 == 0
+        for shot, weight_class in zip(shots, classes):
+            if weight_class < 2:
+                base_dose = cax.unpack_entry(shot)["base_dose"]
+                assert (cax.dose(base_dose, weights[weight_class], taps, case.block.correction)
+                        != cax.corrected_dose(base_dose, case.block.correction[(total >> 8) - 1]))
+        placements = case.send_refs([cax.reference_beat(0, x, y), cax.reference_beat(0, x, y, 0, 0, 2, 1)])
+        assert [p.miss for p in placements] == [True, False, False]
+    case.drain()
     case.write()
 
 
@@ -971,6 +1063,7 @@ def main():
     chain()
     cells()
     lru()
+    dose()
     return 0
 
 
