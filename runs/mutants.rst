@@ -1,0 +1,182 @@
+Mutants: survivors of four draws
+================================
+
+Sign-off's mutation check passed at release 1.0 with one survivor in the
+default draw, and a second draw (``--seed 11``) left one more. We ran two
+further draws, ``--seed 12`` and ``--seed 13``, to see how much the bench
+leaves open. Seed 13 failed the bar of 26 of 30, and seed 12 passed with six
+survivors. Every draw was run with ``signoff run signoff/ercolano.toml
+--only mutants [--seed N]``, first on commit ``854437b`` and again after the
+bench changes on commit ``083be28``. The RTL was not changed.
+
+Draws
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - ``854437b`` all
+     - ``854437b`` control
+     - ``083be28`` all
+     - ``083be28`` control
+     - Left open
+   * - default
+     - 29 of 30, PASS
+     - 20 of 20
+     - 29 of 30, PASS
+     - 20 of 20
+     - 26
+   * - ``--seed 11``
+     - 29 of 30, PASS
+     - 20 of 20
+     - 29 of 30, PASS
+     - 20 of 20
+     - 5
+   * - ``--seed 12``
+     - 27 of 30, PASS
+     - 17 of 20
+     - 30 of 30, PASS
+     - 19 of 20
+     - 97
+   * - ``--seed 13``
+     - 25 of 30, FAIL
+     - 20 of 20
+     - 29 of 30, PASS
+     - 20 of 20
+     - 30
+
+The lines of seed 13 before and after::
+
+  FAIL  mutants      1 of 2 items passed, 236 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+  PASS  mutants      2 of 2 items passed, 146 s
+          note: survivor 30 (all): rtl/cax_lookup.sv:114: u_lookup.decide_valid stuck at 1 in '~decide_valid', in the logic of u_lookup.decide_free
+
+and of seed 12 after::
+
+  PASS  mutants      2 of 2 items passed, 136 s
+          note: survivor 97 (control): rtl/cax_cdc.sv:104: u_ahb.hrst_n stuck at 1 in '!hrst_n', in the logic of u_cdc.config_request
+
+The default draw and seed 11 print the same survivor before and after::
+
+  note: survivor 26 (all): rtl/cax_emitter.sv:366: u_emitter.data_dose_row[161] inverted in 'data_dose_row[k][fill_slot[3:0]] <= fill_dose[k];', in the logic of u_emitter.data_dose_row (Yosys's $mux, pin A, bit 33 of 128)
+  note: survivor 5 (all): rtl/cax_cdc.sv:105: '!hrst_n && !core_running' stuck at 0 as the condition of 'config_request <= 1'b0;', in the logic of u_cdc.config_request
+
+Survivors killed
+----------------
+
+Each of these now fails the run named, which is the evidence that the new
+check can fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, mutant
+     - Why no run saw it
+     - Test added
+     - Caught by
+   * - 12, 3: bit 0 of lane 1's product for tap 7 stuck at 0
+     - The LSB of one product moves the correction index only when the
+       weighted sum is a multiple of 256 and that product is odd, which the
+       random tables never hit.
+     - Case ``dose``: odd taps, and weights that put the sum of classes 0
+       and 1 exactly on 256 and 512, so any lost product LSB selects the
+       factor below. Both lanes see both classes.
+     - ``test=cases``
+   * - 12, 14: a header taken as a data word while a burst is open
+     - Every burst in the cases ended with its ``last`` word, so no header
+       ever met an open burst.
+     - Case ``chain``: a directory burst for cells 0 and 1 that the next
+       header ends. The mutant writes the header into cell 2's entry.
+     - ``test=chain``
+   * - 12, 24: address bit 1 of directory entry 51's decoder stuck at 1
+     - Entry 49 then also writes entry 51, but every load wrote 51 after 49.
+     - Case ``cells``: the directory written once more, one entry a burst
+       from cell 63 down to 0, and every cell sent again.
+     - ``test=cases``
+   * - 12, 94 and 98: the stripe in ``CORE_CONFIG`` (94) or in the core
+       (98) taken ahead of the other fields
+     - The CORE_CONFIG check wrote ``STRIPE`` first, so a leading stripe was
+       one of the allowed values.
+     - Odd rounds write ``CTRL``, ``TILE_SHIFT``, ``STRIPE`` in that order,
+       so the last two share a transfer, and the rounds step through the clk
+       phases of the snapshots (48 rounds instead of 20).
+     - ``test=registers``
+   * - 13, 1: ``test_mode`` inverted in the core's port reset
+     - No run set ``test_mode``, and in functional mode the mutant only
+       drops the ports two cycles early.
+     - A core reset and a fabric reset in test mode. The port assertions
+       then require the ports quiet from the first edge that sees the reset
+       (interface specification, section *Resets*).
+     - ``test=core_reset``
+   * - 13, 3: bit 5 of the left neighbour's word column stuck at 0
+     - The mutant points into the window only for tile columns 66 to 96, and
+       the cases went no further than two tiles outside.
+     - Case ``window``: placements at tiles :math:`2^n - 1` and
+       :math:`2^n + 2` for n = 5 to 23 on both axes.
+     - ``test=cases``
+   * - 13, 4: bit 7 of the x pitch stuck at 0
+     - No reference used a pitch with bit 7 set.
+     - Case ``window``: pitches of ``0xFFFF``, ``0xAAAA`` and ``0x5555``.
+     - ``test=cases``
+   * - 13, 21: ``snapshot_clean`` stuck at 1
+     - The only error event near a fabric reset was raised during the
+       reset, where the core keeps it anyway.
+     - A ``bad_table`` event at 15 clk offsets, from 17 ns to 4 ns ahead of
+       the point where the core sees the fabric reset, always less than one
+       snapshot. It must show in ``ERRORS`` after the reset (interface
+       specification, section *Where requests meet*).
+     - ``test=fabric_reset``
+
+Survivors left open
+-------------------
+
+**Default, 26.** The mutant flips bit 1 of byte 4 of bank 1's dose row
+register in every cycle that is neither frozen nor a load nor a fill. A hit
+reads byte ``b`` of a row exactly ``b`` advancing cycles after loading it, so
+byte 4 has always flipped an even number of times. A fill writes its bytes in
+consecutive cycles and the row is written out in the next one. The flip can
+therefore only reach the dose bank in byte 4 of a row whose cell has no slot
+4 there (cells of at most 8 shots), which no hit ever reads. We proved both
+halves on the emitter alone, with its inputs free, with SymbiYosys (``abc
+pdr``): no accepted hit beat uses a flipped byte 4, and a flipped byte 4 is
+written only for such a row. The same property for byte 3 fails at step 5,
+which shows that the proof is not empty. No bench can see this mutant, and
+the proof files are not kept in the repository.
+
+**Seed 11, 5, and seed 12, 97.** Both remove the clear of
+``config_request`` when both resets are active. The clear only matters for a
+transfer in flight when the two resets meet, and the acknowledge, which has
+no reset, then ends the handshake a few ``hclk`` cycles later instead. At a
+fixed clock ratio the core sees the request before the clear in either
+version, so it captures or drops the transfer the same way. We checked this
+with a scratch test outside the repository: 60 offsets of a ``STRIPE``
+write, a core reset and a fabric reset at nominal clocks gave the same
+``CORE_CONFIG`` and the same landing times with and without mutant 5. The
+mutant changes a result only if ``clk`` slows down by a factor of more than
+two within the few cycles of the reset. In that case the interface
+specification gives two outcomes, since the rows *A core reset during a
+configuration transfer* and *A fabric reset during a configuration transfer*
+of section *Where requests meet* disagree, so no expected value can be taken
+from it. This needs a sentence in the specification before a test can be
+written.
+
+**Seed 13, 30.** The decision stage no longer takes a placement while the
+queue is full, so the lookup holds one placement fewer while ``shot_tready``
+is low (the ``test=cache`` hold takes 14 references instead of 15). The queue
+still holds eight, so the emitter is never starved and the shots, their
+timing with ``shot_tready`` high and the counters do not change. The
+specification does not give the number of references that the block holds,
+so we added no check.
+
+Bench
+-----
+
+The run list is the same twelve runs, with ``dose`` added to the cases run.
+The figures of ``test=workload`` are unchanged (``hit_shots_per_kcycle``
+2000, ``hit_latency_cycles`` 14, ``miss_cost_cycles`` 9), and the simulated
+time of all runs went from 4.03 s to 4.22 s (``rtl_simulation_s`` of
+``signoff run --only design,bench,coverage``, which passes with 100% of
+lines covered). Gate-level simulation of the new runs was not run.
