@@ -176,7 +176,7 @@ Bench
 
 The run list is the same twelve runs, with ``dose`` added to the cases run.
 The figures of ``test=workload`` are unchanged (``hit_shots_per_kcycle``
-2000, ``hit_latency_cycles`` 14, ``miss_cost_cycles`` 9), and the simulated
-time of all runs went from 4.03 s to 4.22 s (``rtl_simulation_s`` of
-``signoff run --only design,bench,coverage``, which passes with 100% of
-lines covered). Gate-level simulation of the new runs was not run.
+2000, ``hit_latency_cycles`` 14, ``miss_cost_cycles`` 9). The simulation
+time of all runs was 4.03 s before and 4.22 s and 4.04 s in two runs after
+(``rtl_simulation_s`` of ``signoff run --only design,bench,coverage``, which
+passes with 100% of lines and branches covered). Gate-level simulation of the new runs was not run.
