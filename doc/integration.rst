@@ -530,12 +530,15 @@ estimates. The register files' Liberty power is the fake model's, and
 sign-off adds the specification's 1.5 mW for each SRAM on top, so the IR
 drop at the macros is an estimate as well.
 
-Hold inside the block keeps 4.5 ps at FF in sign-off of run ``full-4``
-(worst path from ``scan_in[5]`` to a chain register's ``SI``). The ECO stage
-aims at 6 ps by its own figure, because hold inside a block can read 4 to
-6 ps worse in flat timing at the top than in the block alone; its figure
-read 1.5 ps better than sign-off's, so flat timing of the chip may find hold
-misses of up to about 1.5 ps inside a copy, to be repaired at the chip.
+Flat timing of two abutted copies (``make check-flat``, run record *Flat
+timing of two abutted copies*) reads hold at most 1.7 ps worse than the block
+alone at FF, and 2.6 ps worse at one endpoint at SS. All of that loss is on
+paths from or to budgeted ports, because the chip's clock driver counts early
+on the reference register's side and late on the other, while no path inside
+a copy reads more than 0.11 ps worse. The hold target inside the block is
+therefore 6 ps, the least that the specification allows, and release 1.1
+meets it by ECO (release note, section *Release 1.1*). A hardened copy cannot be repaired at the
+chip, so flat timing of the chip must find no hold miss inside a copy.
 
 The block's IR drop was analysed only from the feed points assumed above.
 No dynamic drop, electromigration or current-density analysis was run. No

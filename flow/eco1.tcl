@@ -246,8 +246,10 @@ foreach name [lsort -unique $changed_nets] {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco1_congestion.rpt
 
 # The detailed router routes every net that has a guide, which here took as long as routing the block
-# from scratch. Only the changed nets and the nets with a pin within 5 um of a buffer keep their guides,
-# so the router can move those neighbours and leaves every other wire as it is.
+# from scratch. Only the changed nets and the signal nets whose every pin lies within 5 um of one buffer
+# keep their guides, so the router can move those short neighbours and leaves every other wire as it is.
+# A longer net kept in, a clock net among them, was routed again across the die into wires that could
+# no longer move, and left markers far from any change.
 set radius [expr {5 * $dbu}]
 set sites {}
 foreach {inst owner} $buffers { lappend sites [$inst getLocation] }
@@ -258,12 +260,25 @@ foreach net [$block getNets] {
     continue
   }
   set near 0
+  set clocked 0
   foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clocked 1 }
+  }
+  if {[$net getSigType] eq "SIGNAL" && !$clocked && [llength [$net getBTerms]] == 0} {
     foreach site $sites {
-      if {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]) < $radius} { set near 1 }
+      set inside 1
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]) >= $radius} {
+          set inside 0
+          break
+        }
+      }
+      if {$inside} {
+        set near 1
+        break
+      }
     }
-    if {$near} break
   }
   if {$near} { incr guided } else { $net clearGuides }
 }
