@@ -253,19 +253,22 @@ ci:
 
 # Release 1.0 and its ECO, release 1.1, from RTL to GDS and the views of each, then both sign-off runs and
 # the project's own checks on each database. Every stage whose inputs changed is built again, which from a
-# clean checkout is all of them. Each run goes on when one before it failed. It takes hours, so CI leaves it
-# out.
+# clean checkout is all of them. Release 1.0 is signed off even when the ECO does not build, and each run
+# goes on when one before it failed. It takes hours, so CI leaves it out.
 ECO1_CHECKS := CHECKS_RESULTS=build/flow/results/asap7/ercolano/eco1 CHECK_VIEWS=build/views-eco1 \
 	CHECKS_WORK=build/checks-eco1 VIEW_MODES="func shift" FLAT_SHIFT_SDC="eco1_shift.sdc ercolano.sdc eco1_scan_en.sdc"
 signoff:
-	$(MAKE) --no-print-directory gds views eco1 views-eco1
 	@status=0; \
+	$(MAKE) --no-print-directory gds views || status=1; \
 	signoff run signoff/ercolano.toml --out build/signoff-full || status=1; \
-	signoff run signoff/ercolano_eco1.toml --out build/signoff-eco1 || status=1; \
-	if [ -f signoff/checks/checks.mk ]; then \
-		$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if $(MAKE) --no-print-directory eco1 views-eco1; then \
+		signoff run signoff/ercolano_eco1.toml --out build/signoff-eco1 || status=1; \
 		$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS) || status=1; \
-	else echo "make signoff: signoff/checks/checks.mk is missing, so the own checks did not run"; status=1; fi; \
+	else \
+		echo "make signoff: the release 1.1 ECO or its views did not build, so their sign-off and own checks did not run"; \
+		status=1; \
+	fi; \
 	exit $$status
 
 # The project's own checks beside sign-off: scan shift, reset, clock tree, SLVT share, views

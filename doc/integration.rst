@@ -343,7 +343,8 @@ matter when the chip is timed from the views:
 The scan ports have arcs in the functional views too, but ``scan_en`` has
 none there, since those views are written with it held low. Release 1.1
 adds a pair of scan shift views for each corner (``make views-eco1`` writes
-them into ``build/views-eco1/`` beside the functional views), for example
+them from the ECO's database, once that is built, into ``build/views-eco1/``
+beside the functional views), for example
 ``ercolano_shift_SS_late.lib`` and ``ercolano_shift_SS_early.lib``, and
 ``ercolano_shift.sdc`` holds the matching constraints. They are written in
 the same way from the shift mode, with both clocks at 100 MHz, ``test_mode``
@@ -536,9 +537,10 @@ alone at FF, and 2.6 ps worse at one endpoint at SS. All of that loss is on
 paths from or to budgeted ports, because the chip's clock driver counts early
 on the reference register's side and late on the other, while no path inside
 a copy reads more than 0.11 ps worse. The hold target inside the block is
-therefore 6 ps, the least that the specification allows, and release 1.1
-meets it by ECO (release note, section *Release 1.1*). A hardened copy cannot be repaired at the
-chip, so flat timing of the chip must find no hold miss inside a copy.
+therefore 6 ps, the least that the specification allows. Release 1.0 keeps
+4.5 ps at FF, and release 1.1 is to reach 6 ps by ECO (release note, section
+*Towards release 1.1*). A hardened copy cannot be repaired at the chip, so
+flat timing of the chip must find no hold miss inside a copy.
 
 The block's IR drop was analysed only from the feed points assumed above.
 No dynamic drop, electromigration or current-density analysis was run. No

@@ -85,3 +85,20 @@ not cover, or covers only as an estimate:
   ``pg_pin`` groups.
 * Mutant 26 of the sign-off run (an inverted dose row bit in the emitter's
   fill) survives the bench.
+
+Towards release 1.1
+===================
+
+Release 1.1 is not built. It is to be an ECO on the routed database of
+release 1.0 (``make eco1``, ``flow/eco1.tcl``), signed off with its own
+configuration, ``signoff/ercolano_eco1.toml``, which includes the same
+locked limits, freezes ports, logic, clock tree, pins, pin order, outline
+and placement against 1.0's ``6_final.odb``, and sets two goals: hold slack
+of at least 6 ps, the target from flat timing of two abutted copies, and
+setup slack of at least 19.6 ps at SS, 5 ps under 1.0's. Its shift mode
+leaves ``scan_en`` free with a budget against both clocks, and ``make
+views-eco1`` adds scan shift views. The ECO's detailed routing stops with
+``DRT-1231``, so none of this has been signed off (run record *Release 1.1
+hold ECO*). Release 1.0, its RTL, flow scripts, constraints and
+``signoff/ercolano.toml`` stay as released.
+

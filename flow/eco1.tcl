@@ -92,6 +92,7 @@ proc hold_classes {label} {
   select_mode func
 }
 
+# The three procedures below follow those of flow/eco.tcl, which belongs to release 1.0 and stays as released.
 # The same cell one flavour faster (+1) or slower (-1), or "" at the end of the range
 proc flavour {inst step} {
   set order {R L SL}

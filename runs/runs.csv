@@ -17,3 +17,6 @@ full-2,signoff-full.rst,GDS and sign-off,+6.2,0,+1.3,0,0,48045,6563,17.2,SIGNOFF
 clones-1,clock-gate-clones.rst,detailed routing; sign-off clocks electrical slack only,+24.8,0,+2.8,0,0,,,,clock pin slew 17.8 ps at TT; signal slew 218.6 ps at FF; clock gate clones and max fanout 32
 full-3,signoff-full.rst,ECO and GDS; sign-off run started,+24.6,0,+6.9,0,0,,,,make signoff from a clean checkout of 80beef0 stopped at the ECO (output-port path); ECO rerun at 022d217: 3 swaps; detailed route 0 violations
 full-4,signoff-full.rst,GDS and sign-off with --record,+24.6,0,+4.5,0,0,46001,6439,18.9,SIGNOFF PASS with --record at 60c9f21; own checks 7 of 7; IR 1.76%; clock pin slew 19.6 ps at TT; boundary within 2.6 ps
+eco1-dev,eco1-hold.rst,ECO detailed routing (stopped),+24.6,0,+8.5,0,,,,,ECO on full-4's database; one merged mode; all guides kept; 6 swaps and 2 buffers; detailed routing at the pace of a full route; stopped by hand
+eco1-a,eco1-hold.rst,ECO detailed routing (DRT-1231),+24.6,0,+7.0,0,,,,,ECO at d2c0bfe on full-4's database; both modes; 3 swaps and 20 buffers; 813 nets guided; 1173 markers in the first iteration; DRT-1231 on u_lookup/last_key[44]/SE
+eco1-b,eco1-hold.rst,ECO detailed routing (DRT-1231),+24.6,0,+7.0,0,,,,,ECO at 4a8e9fc; 369 short nets guided; 1175 markers in the first iteration; DRT-1231 on the same pin of the changed scan_en net
