@@ -89,8 +89,8 @@ of its endpoint. Setup did not move.
 Why detailed routing stops
 --------------------------
 
-The detailed router routes every net that has a global-route guide. Four
-runs so far, each with eight threads:
+The detailed router routes every net that has a global-route guide. The
+runs, each with eight threads:
 
 .. list-table::
    :header-rows: 1
@@ -112,21 +112,28 @@ runs so far, each with eight threads:
        buffer (369 nets)
      - 1,175 markers at 80% of the first iteration, then ``DRT-1231`` after
        25 min
+   * - ``eco1-x``, ``4a8e9fc`` without destroying the changed nets' wires
+     - as ``eco1-b``
+     - as ``eco1-b``
 
-Both stops name the same pin::
+All three stops name the same pin::
 
   [ERROR DRT-1231] Pin u_lookup/last_key\[44\]$_DFF_P_/SE does not have access point
 
 The pin is one of the 33 loads of ``net6940``, a branch of the ``scan_en``
 tree driven by ``place6952``. The ECO buffered the scan enables of the
-``u_lookup/g_slot`` words on that branch, so the net is a changed net and the
-stage destroyed its whole wire. The router then has to reach all 33 pins
-again, among wires of other nets that it may no longer move, and at
-``u_lookup/last_key[44]`` (58.644, 21.330 um, 16 um from the nearest new
-buffer) it finds no access point left. On the stock ``gcd`` design, where
-one buffer went on a short net, the same scheme routed clean in the third
-iteration. Where the 1,175 markers lie was not read: the router writes its
-marker report only at the end.
+``u_lookup/g_slot`` words on that branch, so the net is a changed net, and
+the stage destroyed its whole wire. ``u_lookup/last_key[44]`` lies at
+(58.644, 21.330) um, 16 um from the nearest new buffer. A fourth run,
+``eco1-x``, was the stage of ``4a8e9fc`` with the line that destroys the
+changed nets' wires left out, so the router had to cut only the branches to
+the buffered pins. It stopped in the same way at the same pin after 25
+minutes, with the same 1,175 markers at 80% of the first iteration. The
+destroyed wire is therefore not the cause. What blocks the pin's access
+points, and where the markers lie, was not found: the router writes its
+marker report only after an iteration ends, and no first iteration ended.
+On the stock ``gcd`` design, where one buffer went on a short net, the same
+scheme routed clean in the third iteration.
 
 What was not done and what comes next
 -------------------------------------
@@ -134,8 +141,8 @@ What was not done and what comes next
 No ECO database exists, so the ECO's sign-off configuration
 (``signoff/ercolano_eco1.toml``), its views (``make views-eco1``), the flat
 check on it and the release 1.1 verdicts were not run. The next attempt
-keeps the wire of a changed net and cuts only the branch to each buffered
-pin, or leaves shared ``scan_en`` branches alone and puts a buffer ahead of
-a whole branch, and asks the router for a marker report at every iteration.
-A run that keeps the changed nets' wires whole was started on the same
-database after ``eco1-b`` and is not part of this record.
+reads the pin access of ``u_lookup/last_key[44]`` in a short session of its
+own, locates the markers with a router limited to its first iteration, and
+tries leaving the shared ``scan_en`` branches alone, with the capture
+register one flavour slower (``R`` gave 4 ps more hold on these scan
+enables in the ECO session) and a buffer only where that is not enough.

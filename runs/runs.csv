@@ -20,3 +20,4 @@ full-4,signoff-full.rst,GDS and sign-off with --record,+24.6,0,+4.5,0,0,46001,64
 eco1-dev,eco1-hold.rst,ECO detailed routing (stopped),+24.6,0,+8.5,0,,,,,ECO on full-4's database; one merged mode; all guides kept; 6 swaps and 2 buffers; detailed routing at the pace of a full route; stopped by hand
 eco1-a,eco1-hold.rst,ECO detailed routing (DRT-1231),+24.6,0,+7.0,0,,,,,ECO at d2c0bfe on full-4's database; both modes; 3 swaps and 20 buffers; 813 nets guided; 1173 markers in the first iteration; DRT-1231 on u_lookup/last_key[44]/SE
 eco1-b,eco1-hold.rst,ECO detailed routing (DRT-1231),+24.6,0,+7.0,0,,,,,ECO at 4a8e9fc; 369 short nets guided; 1175 markers in the first iteration; DRT-1231 on the same pin of the changed scan_en net
+eco1-x,eco1-hold.rst,ECO detailed routing (DRT-1231),+24.6,0,+7.0,0,,,,,as eco1-b with the changed nets' wires kept; 1175 markers in the first iteration; DRT-1231 on the same pin
