@@ -37,9 +37,10 @@ all: place
 
 # Stages redo themselves when the content of their inputs changes. Each stamp holds the hashes of a
 # stage's inputs and is rewritten only when they differ, so file dates alone start nothing.
+# Paths are hashed relative to the checkout, so that another checkout can share a build folder.
 define hash_inputs
 @mkdir -p $(@D)
-@sha256sum $(1) > $@.new
+@sha256sum $(patsubst $(CURDIR)/%,%,$(1)) > $@.new
 @echo "$(2)" >> $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef

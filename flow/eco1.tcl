@@ -152,7 +152,11 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
                         -group_path_count 100000 -endpoint_path_count 1] {
       set end [get_full_name [$path_end pin]]
-      if {![dict exists $failing $end]} { dict set failing $end [data_cells $path_end] }
+      if {[dict exists $failing $end]} continue
+      set pins [[$path_end path] pins]
+      set port_load ""
+      if {[[lindex $pins 0] is_top_level_port]} { set port_load [get_full_name [lindex $pins 1]] }
+      dict set failing $end [list [data_cells $path_end] $port_load]
     }
   }
   select_mode func
@@ -162,7 +166,9 @@ for {set round 1} {$round <= 6} {incr round} {
   # Setup slacks below are read in the functional mode. A pin that only the shift mode times (a scan
   # enable) has nanoseconds of setup to spare at the shift clock.
   set changes 0
-  dict for {end cells} $failing {
+  set buffered {}
+  dict for {end causes} $failing {
+    lassign $causes cells port_load
     set best ""
     set best_slack $setup_reserve
     foreach inst $cells {
@@ -180,8 +186,13 @@ for {set round 1} {$round <= 6} {incr round} {
       continue
     }
 
-    # A buffer goes in front of an input pin with setup to spare, never of an output port
-    set pin [get_pins -quiet $end]
+    # A buffer goes in front of an input pin with setup to spare, never of an output port. On a path from
+    # an input port it goes on the port's own net, ahead of the port buffer, so the tree behind that buffer
+    # keeps its wires. Buffering the scan enables on a scan_en branch instead changed 33-pin nets, and
+    # the router then found no access point on another pin of the branch (DRT-1231).
+    set load [expr {$port_load ne "" ? $port_load : $end}]
+    if {$load in $buffered} continue
+    set pin [get_pins -quiet $load]
     if {![llength $pin]} continue
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack < $setup_reserve} continue
@@ -191,6 +202,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     lappend buffers [sta::sta_to_db_inst [$driver instance]] [sta::sta_to_db_inst [$pin instance]]
     lappend changed_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+    lappend buffered $load
     incr changes
   }
   puts "ECO round $round: [dict size $failing] endpoints under $hold_target ps, $changes changes"
@@ -200,7 +212,7 @@ puts "ECO: $swaps flavour swaps, [expr {[llength $buffers] / 2}] buffers"
 
 # Buffers in the place of fillers
 # Each buffer takes the place of the nearest filler or decap that is wide enough, in the same row, so no
-# placed cell moves. The gap that is left is filled again below.
+# placed cell moves.
 set buffer_master [[ord::get_db] findMaster [get_name $buffer_cell]]
 set taken {}
 set dbu [$block getDbUnitsPerMicron]
@@ -230,11 +242,12 @@ foreach {inst owner} $buffers {
     [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}] [$owner getName] \
     [expr {$best_distance / double($dbu)}]]
 }
-if {[llength $buffers]} {
-  filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-}
+# The fillers and decaps come out until the router is done, as they were when release 1.0 was routed: a
+# decap's M1 obstruction beside a cell changes the router's pin access there. With them in place the router
+# read over a thousand markers over the whole die and found no access point on a scan-enable pin 20 um
+# from any change (DRT-1231).
+remove_fillers
+check_placement -verbose
 
 figures "after changes"
 hold_classes "after changes"
@@ -284,6 +297,7 @@ foreach net [$block getNets] {
   if {$near} { incr guided } else { $net clearGuides }
 }
 puts "ECO: $guided nets keep their guides for detailed routing"
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco1_grt.odb
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -291,6 +305,11 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -verbose 1 {*}$arguments
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco1_antennas.log
 if {![design_is_routed]} { error "the ECO left unrouted nets" }
+
+# Fillers and decaps again, as the flow's fill stage puts them after routing
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -17,12 +17,12 @@ except = ["FILLER_*"]
 reason = "each inserted buffer takes the place of one filler or decap cell of release 1.0 next to its load"
 
 # Targets of the ECO
-# Hold inside a copy reads worse in flat timing of two abutted copies than alone, so the hold target is
-# that difference plus 2 ps, and never less than 6 ps. Setup may give up at most 5 ps of release 1.0's
+# Hold inside a copy reads at most 2.6 ps worse in flat timing of two abutted copies than alone, so the
+# hold target is that difference plus 2 ps, and never less than 6 ps. Setup may give up at most 5 ps of release 1.0's
 # +24.6 ps at SS.
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.008
+min = 0.006
 
 [[goal]]
 figure = "setup_slack_ns"
