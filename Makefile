@@ -241,6 +241,11 @@ bench:
 model:
 	bash model/murphi/run.sh
 
+# Mutant 26 against the emitter in SymbiYosys, outside CI
+.PHONY: formal-emitter
+formal-emitter:
+	bash tests/formal/run.sh
+
 # Each part runs even when one before it failed, and the last line counts them.
 ci:
 	@passed=0; failed=0; \
