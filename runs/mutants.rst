@@ -139,12 +139,33 @@ reads byte ``b`` of a row exactly ``b`` advancing cycles after loading it, so
 byte 4 has always flipped an even number of times. A fill writes its bytes in
 consecutive cycles and the row is written out in the next one. The flip can
 therefore only reach the dose bank in byte 4 of a row whose cell has no slot
-4 there (cells of at most 8 shots), which no hit ever reads. We proved both
-halves on the emitter alone, with its inputs free, with SymbiYosys (``abc
-pdr``): no accepted hit beat uses a flipped byte 4, and a flipped byte 4 is
-written only for such a row. The same property for byte 3 fails at step 5,
-which shows that the proof is not empty. No bench can see this mutant, and
-the proof files are not kept in the repository.
+4 there (cells of at most 8 shots), which no hit ever reads.
+
+``make formal-emitter`` checks both halves on the emitter alone
+(``tests/formal/``). It places the emitter beside a copy in which Yosys's
+``mutate`` inverts bit 33 of pin A of the fill mux of line 366, found by its
+net ``data_dose_row[161]``. Both get the same free inputs, and SymbiYosys
+(``abc pdr`` after ``scorr``) proves three things. The kept shots of every
+valid beat are the same in both. Bank 1's write data differ at most in byte
+4, and at a write only in a row that has no slot 4 for the cell last taken.
+Every other output is the same in every cycle. Two more tasks show that the
+check is not empty. With bit 25 (byte 3) inverted instead, a kept shot
+differs at step 6, and a cover reaches the write of a changed byte 4 at
+step 10. Registers without a reset start at zero in both copies, and the gated
+clock of the fill geometry is taken as an enable (``formalff -declockgate``).
+The last step, that a later hit never reads such a byte from the bank, is
+argued and not proved, because the emitter's dose read data are free inputs
+here. With the files of commit ``f96f9f9`` the target took 3 minutes 6
+seconds on one thread and printed::
+
+  byte4: PASS after 169 s, expected PASS
+  byte3: FAIL after 14 s, expected FAIL
+    failed assertion emitter_miter._witness_.check_assert_emitter_miter_sv_213_466 at emitter_miter.sv:213.7-213.68 step 6
+  reach: PASS after 2 s, expected PASS
+    reached cover statement emitter_miter._witness_.check_cover_emitter_miter_sv_225_423 at emitter_miter.sv:225.5-225.56 step 10
+  formal: PASS
+
+No bench can see this mutant, so it stays a survivor.
 
 **Seed 11, 5, and seed 12, 97.** Both remove the clear of
 ``config_request`` when both resets are active. The clear only matters for a
