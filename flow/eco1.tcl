@@ -128,6 +128,19 @@ proc data_cells {path_end} {
   return $cells
 }
 
+# The pin that an input port drives on a path, or "" on a path from a register. A path lists its pins
+# from the endpoint back to the startpoint.
+proc port_load {path_end} {
+  set start [get_property $path_end startpoint]
+  if {![$start is_top_level_port]} { return "" }
+  set on_path {}
+  foreach pin [[$path_end path] pins] { lappend on_path [get_full_name $pin] }
+  set index [lsearch -exact $on_path [get_full_name $start]]
+  if {$index == [llength $on_path] - 1 && $index > 0} { return [lindex $on_path [expr {$index - 1}]] }
+  if {$index == 0 && [llength $on_path] > 1} { return [lindex $on_path 1] }
+  error "no load of port [get_full_name $start] on the path to [get_full_name [$path_end pin]]"
+}
+
 figures "before"
 hold_classes "before"
 
@@ -153,10 +166,7 @@ for {set round 1} {$round <= 6} {incr round} {
                         -group_path_count 100000 -endpoint_path_count 1] {
       set end [get_full_name [$path_end pin]]
       if {[dict exists $failing $end]} continue
-      set pins [[$path_end path] pins]
-      set port_load ""
-      if {[[lindex $pins 0] is_top_level_port]} { set port_load [get_full_name [lindex $pins 1]] }
-      dict set failing $end [list [data_cells $path_end] $port_load]
+      dict set failing $end [list [data_cells $path_end] [port_load $path_end]]
     }
   }
   select_mode func
