@@ -242,7 +242,7 @@ bench:
 model:
 	bash model/murphi/run.sh
 
-# Mutant 26 against the emitter in SymbiYosys, outside CI
+# Mutant 26 against the emitter in SymbiYosys
 .PHONY: formal-emitter
 formal-emitter:
 	bash tests/formal/run.sh
@@ -250,7 +250,7 @@ formal-emitter:
 # Each part runs even when one before it failed, and the last line counts them.
 ci:
 	@passed=0; failed=0; \
-	for step in bench ci-place "early EARLY_ODB=$(GLOBAL_ODB)" "check-floorplan CHECK_ODB=$(GLOBAL_ODB)"; do \
+	for step in bench formal-emitter ci-place "early EARLY_ODB=$(GLOBAL_ODB)" "check-floorplan CHECK_ODB=$(GLOBAL_ODB)"; do \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "ci: make $$step failed"; fi; \
 	done; \
