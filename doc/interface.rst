@@ -801,6 +801,18 @@ Requests and resets
        the configuration being sent, whole, and not with the reset values.
        It takes no further transfer until software writes a configuration
        register.
+   * - Both resets during a configuration transfer (``rst_n`` and
+       ``hresetn`` low at one time before the transfer has landed)
+     - If ``rst_n`` rises together with ``hresetn`` or after it, the
+       transfer is abandoned at any ratio of the clocks, and the slave then
+       sends its registers as they stand, so the core starts as at power-up
+       (disabled, stripe 0) unless software has written a register since. If
+       ``rst_n`` rises first, a transfer can start in the few cycles before
+       the slave sees the core reset, and the core ends with either the reset
+       configuration or a configuration that the slave was sending, whole.
+       The order is then free, so software writes the whole configuration
+       after both resets, as after a fabric reset alone. The specification
+       says only what each reset does alone, so this outcome is our choice.
    * - A fabric reset during a snapshot
      - The core sends the error events of its last snapshot before the reset
        again after it, so none is lost. An event that had already set its
