@@ -7,7 +7,10 @@ further draws, ``--seed 12`` and ``--seed 13``, to see how much the bench
 leaves open. Seed 13 failed the bar of 26 of 30, and seed 12 passed with six
 survivors. Every draw was run with ``signoff run signoff/ercolano.toml
 --only mutants [--seed N]``, first on commit ``854437b`` and again after the
-bench changes on commit ``083be28``. The RTL was not changed.
+bench changes on commit ``083be28``. Later the interface specification got
+the outcome of both resets during a configuration transfer, and the bench
+checks it (commit ``19469c9``, section *Both resets*). The RTL was not
+changed.
 
 Draws
 -----
@@ -147,21 +150,12 @@ which shows that the proof is not empty. No bench can see this mutant, and
 the proof files are not kept in the repository.
 
 **Seed 11, 5, and seed 12, 97.** Both remove the clear of
-``config_request`` when both resets are active. The clear only matters for a
-transfer in flight when the two resets meet, and the acknowledge, which has
-no reset, then ends the handshake a few ``hclk`` cycles later instead. At a
-fixed clock ratio the core sees the request before the clear in either
-version, so it captures or drops the transfer the same way. We checked this
-with a scratch test outside the repository: 60 offsets of a ``STRIPE``
-write, a core reset and a fabric reset at nominal clocks gave the same
-``CORE_CONFIG`` and the same landing times with and without mutant 5. The
-mutant changes a result only if ``clk`` slows down by a factor of more than
-two within the few cycles of the reset. In that case the interface
-specification gives two outcomes, since the rows *A core reset during a
-configuration transfer* and *A fabric reset during a configuration transfer*
-of section *Where requests meet* disagree, so no expected value can be taken
-from it. This needs a sentence in the specification before a test can be
-written.
+``config_request`` that the slave makes when it sees both resets at once. The
+interface specification now gives the outcome of both resets during a
+configuration transfer (section *Where requests meet*), and
+``test=fabric_reset`` checks it, but neither mutant can fail that check. The
+clear only decides between two outcomes that the RTL gives anyway, so we left
+both mutants open. See *Both resets* below for the sweeps and the runs.
 
 **Seed 13, 30.** The decision stage no longer takes a placement while the
 queue is full, so the lookup holds one placement fewer while ``shot_tready``
@@ -170,6 +164,119 @@ still holds eight, so the emitter is never starved and the shots, their
 timing with ``shot_tready`` high and the counters do not change. The
 specification does not give the number of references that the block holds,
 so we added no check.
+
+Both resets
+-----------
+
+The specification says what each reset does alone, and the interface
+specification's rows for a core reset and for a fabric reset during a
+configuration transfer gave two outcomes when both meet. We settled it as a
+power-up wherever the RTL gives that at every clock ratio, which is when
+``rst_n`` rises together with ``hresetn`` or after it, and left the order free
+when ``rst_n`` rises first.
+
+The clear of mutants 5 and 97 matters only in that second case. A short core
+reset has ended at ``rst_n``, the slave has not seen it yet and starts a
+transfer (here the second of two writes in a row), and the fabric reset then
+takes effect while the slave's view of the core is still in reset. If no
+``clk`` edge samples the request in the one ``hclk`` cycle that it is up, the
+RTL abandons the transfer and the core gets the reset configuration, while
+the mutant keeps the request up and the core lands the configuration being
+sent. That needs ``clk`` slower than ``hclk`` just after the core reset. At
+the nominal clocks the RTL already ends neighbouring offsets either way, so
+no rule that the RTL meets can catch the mutant.
+
+Before writing the row we swept the handshake alone in Icarus (the CDC, the
+AHB-Lite slave and both reset synchronizers, with and without the clear). The
+scratch files are not kept in the repository. With ``rst_n`` released together
+with ``hresetn`` or up to 3 ns later, all 19,200 runs (200 core reset offsets,
+one or two writes, four ``hresetn`` offsets, ``clk`` at 0.909, 2, 5 and 12 ns)
+ended with the reset configuration in both versions. With a four-cycle
+``rst_n`` released first and two writes in a row, 33 of the 128 offsets in
+which both resets overlapped ended with the configuration being sent at the
+nominal clocks, the same with and without the clear. With ``clk`` at 12 ns
+around the reset, 6 offsets differed, each with the reset configuration in
+the RTL and the configuration being sent in the mutant.
+
+The bench now runs these sequences at the end of ``test=fabric_reset``:
+
+* An idle fabric reset, then two snapshot times in which ``CORE_CONFIG`` keeps
+  the core's configuration and ``STATUS`` reads 0x2, four references on that
+  configuration, and a first write that must land all five registers with
+  ``enable`` clear, so that a waiting reference is not taken.
+* Both resets at 23 delays after a ``STRIPE`` write, with ``clk`` at 0.909,
+  2.5 and 10 ns and ``rst_n`` released with ``hresetn`` or 2.5 ``clk``
+  cycles later. A read waits in the first ``hclk`` cycle after ``hresetn``
+  rises and a reference in the first ``clk`` cycle after ``rst_n`` rises. The
+  core must come up with ``CORE_CONFIG`` 0, the registers 0 and the reference
+  waiting until software sets ``enable``.
+* A five-cycle ``rst_n`` released first, at 16 offsets against ``hresetn``,
+  after two writes in a row. ``CORE_CONFIG`` must then be 0 or one of the
+  three configurations that the slave held around the writes.
+
+The split of the last sweep, from the run logs of ``make bench`` and of the
+two mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` around the reset
+     - RTL
+     - Seed 11, 5
+     - Seed 12, 97
+   * - 0.909 ns
+     - 7 reset, 9 sent
+     - 7 reset, 9 sent
+     - 7 reset, 9 sent
+   * - 2.5 ns
+     - 16 reset, 0 sent
+     - 16 reset, 0 sent
+     - 16 reset, 0 sent
+   * - 0.909 ns, then 12 ns once the core is out of reset
+     - 11 reset, 5 sent
+     - 7 reset, 9 sent
+     - 7 reset, 9 sent
+
+So the mutants change the outcome in at least 4 of the 16 offsets at the
+slowed ``clk``, and both outcomes are allowed there. We ran ``make bench`` and the
+three draws with ``signoff run signoff/ercolano.toml --only mutants [--seed
+N]``, each into a folder of its own, from the working checkout at commit
+``19469c9``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All
+     - Control
+     - Survivors
+   * - ``make bench``
+     - 29 of 30, PASS
+     - 20 of 20
+     - 26
+   * - default
+     - 29 of 30, PASS
+     - 20 of 20
+     - 26
+   * - ``--seed 11``
+     - 29 of 30, PASS
+     - 20 of 20
+     - 5
+   * - ``--seed 12``
+     - 30 of 30, PASS
+     - 19 of 20
+     - 97
+
+The lines of seeds 11 and 12::
+
+  PASS  mutants      2 of 2 items passed, 136 s
+          note: survivor 5 (all): rtl/cax_cdc.sv:105: '!hrst_n && !core_running' stuck at 0 as the condition of 'config_request <= 1'b0;', in the logic of u_cdc.config_request
+
+  PASS  mutants      2 of 2 items passed, 141 s
+          note: survivor 97 (control): rtl/cax_cdc.sv:104: u_ahb.hrst_n stuck at 1 in '!hrst_n', in the logic of u_cdc.config_request
+
+Mutant 5 and 97 were not caught, and no bench check fails on them. Gate-level
+simulation of the new sequences was not run.
 
 Bench
 -----
@@ -180,3 +287,6 @@ The figures of ``test=workload`` are unchanged (``hit_shots_per_kcycle``
 time of all runs was 4.03 s before and 4.22 s and 4.04 s in two runs after
 (``rtl_simulation_s`` of ``signoff run --only design,bench,coverage``, which
 passes with 100% of lines and branches covered). Gate-level simulation of the new runs was not run.
+With the sequences of *Both resets*, ``test=fabric_reset`` ends at 52 us of
+simulated time instead of 9 us, and ``make bench`` at ``19469c9`` gave
+``rtl_simulation_s`` 4.67 s, with lines and branches still at 100%.
