@@ -269,50 +269,23 @@ foreach name [lsort -unique $changed_nets] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco1_congestion.rpt
 
-# The detailed router routes every net that has a guide, which here took as long as routing the block
-# from scratch. Only the changed nets and the signal nets whose every pin lies within 5 um of one buffer
-# keep their guides, so the router can move those short neighbours and leaves every other wire as it is.
-# A longer net kept in, a clock net among them, was routed again across the die into wires that could
-# no longer move, and left markers far from any change.
-set radius [expr {5 * $dbu}]
-set sites {}
-foreach {inst owner} $buffers { lappend sites [$inst getLocation] }
-set guided 0
+# Every signal wire comes out and the block is routed again from its guides, release 1.0's for the
+# nets that did not change. The router could not route a few nets into 1.0's wires: with only the
+# changed nets guided, and even with one untouched net guided on the unchanged database, its first
+# iteration read over a thousand markers across the die and then found no access point on
+# u_lookup/last_key[44]/SE (DRT-1231), a pin that no change touches.
 foreach net [$block getNets] {
-  if {[$net getName] in $changed_nets} {
-    incr guided
-    continue
-  }
-  set near 0
-  set clocked 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clocked 1 }
-  }
-  if {[$net getSigType] eq "SIGNAL" && !$clocked && [llength [$net getBTerms]] == 0} {
-    foreach site $sites {
-      set inside 1
-      foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        if {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]) >= $radius} {
-          set inside 0
-          break
-        }
-      }
-      if {$inside} {
-        set near 1
-        break
-      }
-    }
-  }
-  if {$near} { incr guided } else { $net clearGuides }
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO: $guided nets keep their guides for detailed routing"
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco1_grt.odb
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -verbose 1 {*}$arguments
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1 \
+  {*}$arguments
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco1_antennas.log
 if {![design_is_routed]} { error "the ECO left unrouted nets" }
 
