@@ -31,7 +31,7 @@ FINAL_ODB := $(RESULTS)/6_final.odb
 VIEWS := $(CURDIR)/build/views
 
 .PHONY: all synth floorplan global place ci-place early picture check-floorplan cases bench model ci \
-	picture-routed cts route eco eco1 gds views signoff own-checks clean-flow FORCE
+	picture-routed picture-eco1 cts route eco eco1 gds views signoff own-checks clean-flow FORCE
 
 all: place
 
@@ -158,6 +158,7 @@ $(STAMPS)/eco1.done: $(STAMPS)/eco1.sum
 	cp $(FINAL_ODB) $(ECO1_RESULTS)/6_0_start.odb
 	cp $(RESULTS)/6_final.spef $(ECO1_RESULTS)/6_0_start.spef
 	$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/5_route.sdc
 	$(ORFS_ECO1) do-6_final.sdc do-6_report
 	$(ORFS_ECO1) do-gds
 	touch $@
@@ -227,6 +228,10 @@ picture: place
 
 picture-routed: gds
 	PICTURE_ODB=$(FINAL_ODB) PICTURE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl
+
+picture-eco1: eco1
+	PICTURE_ODB=$(ECO1_RESULTS)/6_final.odb PICTURE_PNG=runs/routed-eco1.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl
 
 CHECK_ODB ?= $(PLACED_ODB)

@@ -86,19 +86,27 @@ not cover, or covers only as an estimate:
 * Mutant 26 of the sign-off run (an inverted dose row bit in the emitter's
   fill) survives the bench.
 
-Towards release 1.1
-===================
+Release 1.1
+===========
 
-Release 1.1 is not built. It is to be an ECO on the routed database of
-release 1.0 (``make eco1``, ``flow/eco1.tcl``), signed off with its own
-configuration, ``signoff/ercolano_eco1.toml``, which includes the same
-locked limits, freezes ports, logic, clock tree, pins, pin order, outline
-and placement against 1.0's ``6_final.odb``, and sets two goals: hold slack
-of at least 6 ps, the target from flat timing of two abutted copies, and
-setup slack of at least 19.6 ps at SS, 5 ps under 1.0's. Its shift mode
-leaves ``scan_en`` free with a budget against both clocks, and ``make
-views-eco1`` adds scan shift views. The ECO's detailed routing stops with
-``DRT-1231``, so none of this has been signed off (run record *Release 1.1
-hold ECO*). Release 1.0, its RTL, flow scripts, constraints and
-``signoff/ercolano.toml`` stay as released.
+Release 1.1 is release 1.0 with hold inside the block repaired to the 6 ps
+that flat timing of two abutted copies calls for, ``scan_en`` timed in the
+shift mode, and scan shift views. It is an ECO on 1.0's routed database
+(``make eco1``, ``flow/eco1.tcl``, run ``eco1-full``), so the RTL, the
+netlist's logic, placement, the clock tree, the pins and the outline are
+1.0's. Release 1.0, its flow scripts, constraints and
+``signoff/ercolano.toml`` stay as released, and ``make signoff`` still
+builds it first.
 
+The ECO slows three cells by one threshold-voltage flavour (``L`` to ``R``)
+and puts a ``BUFx2_ASAP7_75t_R`` on each of the port nets of ``scan_en``
+and ``scan_in[5]``, in the places of filler cells. The router could not
+route into 1.0's wires (run record *Release 1.1 hold ECO*), so every signal
+net was routed again from its guides.
+
+Release 1.1 is not signed off yet. The ECO routed clean in run
+``eco1-full`` with hold at +7.3 ps at FF in both modes and setup at
++24.2 ps at SS in the ECO session, but its final report stopped on a
+missing SDC copy (now fixed in the Makefile), so the GDS, the views, the
+sign-off of ``signoff/ercolano_eco1.toml``, its own checks and the release
+verdicts were not run.

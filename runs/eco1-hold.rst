@@ -6,13 +6,11 @@ at +4.5 ps at FF. Flat timing of two abutted copies (run record *Flat timing
 of two abutted copies*) reads hold at most 1.7 ps worse than the block alone
 at FF and 2.6 ps worse at one endpoint at SS, so the hold target inside the
 block is the specification's floor of 6 ps. Release 1.1 also times
-``scan_en`` in the shift mode (run record *scan_en in scan shift, and the shift views*), and there
-``scan_en`` misses hold by 2.7 ps at FF on scan enables next to its port
-buffer. Both are to be repaired by an ECO on 1.0's routed database,
-``flow/eco1.tcl``, which ``make eco1`` runs as the flow variant ``eco1``.
-The stage does not finish yet: detailed routing stops with ``DRT-1231``.
-Release 1.1 is therefore not built, and release 1.0 stays the signed-off
-release.
+``scan_en`` in the shift mode (run record *scan_en in scan shift, and the
+shift views*), and there ``scan_en`` misses hold by 2.7 ps at FF on scan
+enables next to its port buffer. ``flow/eco1.tcl`` repairs both on 1.0's
+routed database, and ``make eco1`` runs it as the flow variant ``eco1``.
+The run that routed the ECO is ``eco1-full``.
 
 How the ECO works
 -----------------
@@ -33,116 +31,185 @@ tracker kept a stale endpoint slack after ``replace_cell`` in release 1.0's
 ECO (run record *First complete sign-off run*, section *Cause of the ECO
 session's stale figures*).
 
-Every endpoint under 7 ps at SS or FF in either mode gets one change a round:
-the data cell with the most setup slack (at least 40 ps at its output) one
-threshold-voltage flavour slower, or, where no cell can be slowed, a
-``BUFx2_ASAP7_75t_R`` in front of the endpoint. A buffer takes the place of
+Every endpoint under 7 ps at SS or FF in either mode gets one change a round.
+The data cell with the most setup slack (at least 40 ps at its output) goes
+one threshold-voltage flavour slower. Where no cell can be slowed, a
+``BUFx2_ASAP7_75t_R`` goes in front of the endpoint, or, on a path from an
+input port, on the port's own net ahead of the port buffer, so that the
+tree behind the port buffer keeps its wires. A buffer takes the place of
 the nearest filler or decap cell that is wide enough, so no placed cell
-moves, and the gap left over is filled again. The stage repairs to 7 ps,
-1 ps above the target, for the step from its own figures to sign-off's.
+moves. The stage repairs to 7 ps, 1 ps above the target, for the step from
+its own figures to sign-off's.
 
-Figures of the ECO session
---------------------------
+Changes
+-------
 
-On 1.0's database the session reads what sign-off reads at FF, and 1.4 ps
-more hold at SS (sign-off's shift figures are those of the scratch sign-off
-run of the run record *scan_en in scan shift, and the shift views*):
+Endpoints under 7 ps before the changes, by class, as the ECO session reads
+them on 1.0's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Port paths
+     - Scan hops
+     - SRAM inputs
+     - Functional
+   * - func, FF
+     - 1, +4.5 ps (``scan_in[5]`` to ``u_chain/g_directory[60].row[4]/SI``)
+     - 0
+     - 2, +6.9 ps
+     - 0
+   * - shift, FF
+     - 12, -2.7 ps (``scan_en`` to scan enables)
+     - 0
+     - 2, +6.9 ps
+     - 0
+   * - shift, SS
+     - 2, +5.8 ps
+     - 0
+     - 0
+     - 0
+
+No scan hop and no functional path lies under 7 ps at SS or FF in either
+mode. One round fixed every class at its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Class
+   * - ``L`` to ``R``
+     - ``u_emitter/issue_dose_address[1]`` and ``[4]`` (``SDFHx1``), the
+       launching registers of the two SRAM inputs
+     - SRAM inputs
+   * - ``L`` to ``R``
+     - ``input398`` (``BUFx2``), the port buffer of ``scan_en``
+     - port paths
+   * - new ``BUFx2_ASAP7_75t_R``
+     - ``eco1_hold_0`` on the net of port ``scan_in[5]``, 0.3 um from its
+       port buffer at (49.032, 0.810) um
+     - port paths
+   * - new ``BUFx2_ASAP7_75t_R``
+     - ``eco1_hold_1`` on the net of port ``scan_en``, 0.3 um from
+       ``input398`` at (57.996, 0.540) um
+     - port paths
+
+The first versions of the stage buffered each scan enable under the target
+instead, 20 buffers on the ``scan_en`` branches. Both put about the same
+delay in front of the same pins, but the port net has one load and the
+branches have up to 33.
+
+Why the block is routed again
+-----------------------------
+
+The detailed router routes every net that has a global-route guide. On
+release 1.0's database it could not route a few nets into the wires that
+were there. Every run that kept 1.0's wires read markers over the whole die
+in its first iteration (about 520, 850 and 1,160 at 30, 60 and 80%), and
+then stopped with::
+
+  [ERROR DRT-1231] Pin u_lookup/last_key\[44\]$_DFF_P_/SE does not have access point
+
+The pin is a load of ``net6940``, a ``scan_en`` branch, 16 um from the
+nearest change of the first versions and 20 um from those of the last. The
+same stop came with the changed nets' wires kept (``eco1-x``), with the
+fillers and decaps taken out, as they were when 1.0 was routed
+(``eco1-y``), and on 1.0's database with nothing changed and one untouched
+net guided (``eco1-z``, 517, 842 and 1,158 markers). It is therefore a
+property of routing into 1.0's wires with this router, not of any change.
+
+The stage now takes every signal wire out and routes the whole block again
+from its guides: 1.0's guides for the nets that did not change and new ones
+from incremental global routing for the four changed nets. Fillers and
+decaps come out before detailed routing and go back after it, as in the
+flow. Placement, the clock tree and every cell but the five above stay as
+1.0 had them.
+
+Figures
+-------
+
+The ECO session's figures after routing, from the SPEF that it extracted
+(sign-off of the ECO configuration was not run yet):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Sign-off, 1.0's database
-     - ECO session, before
-     - ECO session, after the changes
+     - Before (1.0's database)
+     - After the changes, 1.0's parasitics
+     - After routing
    * - setup at SS, func
      - +24.6 ps
      - +24.6 ps
-     - +24.6 ps
+     - +24.2 ps
    * - hold at FF, func
      - +4.5 ps
-     - +4.5 ps
      - +7.4 ps
-   * - hold at SS, func
-     - +14.6 ps
-     - +16.0 ps
+     - +7.3 ps
+   * - hold at FF, shift
+     - -2.7 ps
+     - +7.4 ps
+     - +7.3 ps
+   * - hold at SS, func and shift
+     - +16.0 and +5.8 ps
      - +24.7 ps
-   * - hold at FF, shift with ``scan_en`` free
-     - -2.7 ps
-     - -2.7 ps
-     - +7.0 ps
-   * - hold at SS, shift with ``scan_en`` free
-     - +4.4 ps
-     - +5.8 ps
-     - +22.0 ps
+     - +24.9 ps
 
-Endpoints under 7 ps before the changes, by class: in func at FF one port
-path (``scan_in[5]`` to ``u_chain/g_directory[60].row[4]/SI``, +4.5 ps) and
-two SRAM inputs (+6.9 ps); in shift at FF 12 port paths (``scan_en`` to
-scan enables, worst -2.7 ps) and the same two SRAM inputs; in shift at SS two
-port paths (worst +5.8 ps). No scan hop and no functional path lies under
-7 ps. Three rounds made 3 flavour swaps and put in 20 buffers (14 on scan
-enables of ``u_cdc/cfg_window_*`` and ``u_lookup/g_slot[*].word[*]``, the
-rest on port paths of ``scan_in[5]`` and ``chain_in``), each within 1.5 um
-of its endpoint. Setup did not move.
+No endpoint lies under 7 ps after routing in any class. The router ended
+with 0 markers after its fourth iteration (18 after the third). The stage
+then stopped in the flow's final report, because ``do-6_final.sdc`` copies
+``5_route.sdc``, which the stage does not write; the Makefile now copies
+``6_1_fill.sdc`` to that name first. The final report, GDS, views, the
+ECO's sign-off, its own checks and the release verdicts of 1.1 were not
+run.
 
-Why detailed routing stops
---------------------------
+Runs
+----
 
-The detailed router routes every net that has a global-route guide. The
-runs, each with eight threads:
+Each run used eight threads. The first iteration of detailed routing took
+25 to 30 minutes in every run that kept 1.0's wires.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Commit or change
      - Guides kept
      - Detailed routing
-   * - ``eco1-dev``, target 8 ps, one merged mode, 2 buffers
-     - every net (1.0's guides)
-     - 20% of the first iteration after 9 min 38 s, the pace of routing
-       the block from scratch (1 h 47 min in ``full-4``); stopped by hand
-   * - ``eco1-a``, commit ``d2c0bfe``, 20 buffers
+   * - ``eco1-dev``
+     - target 8 ps, one merged mode, 2 buffers
+     - every net, wires kept
+     - 20% of the first iteration after 9 min 38 s; stopped by hand
+   * - ``eco1-a``
+     - ``d2c0bfe``, 20 buffers on scan enables
      - changed nets and every net with a pin within 5 um of a new buffer
        (813 nets)
-     - 1,173 markers at 80% of the first iteration, then ``DRT-1231`` after
-       25 min
-   * - ``eco1-b``, commit ``4a8e9fc``, 20 buffers
+     - ``DRT-1231`` after 25 min
+   * - ``eco1-b``
+     - ``4a8e9fc``
      - changed nets and the short signal nets wholly within 5 um of a new
        buffer (369 nets)
-     - 1,175 markers at 80% of the first iteration, then ``DRT-1231`` after
-       25 min
-   * - ``eco1-x``, ``4a8e9fc`` without destroying the changed nets' wires
+     - ``DRT-1231`` after 25 min
+   * - ``eco1-x``
+     - ``4a8e9fc``, changed nets' wires kept
      - as ``eco1-b``
+     - ``DRT-1231`` after 25 min
+   * - ``eco1-y``
+     - ``4a8e9fc``, fillers and decaps out
      - as ``eco1-b``
-
-All three stops name the same pin::
-
-  [ERROR DRT-1231] Pin u_lookup/last_key\[44\]$_DFF_P_/SE does not have access point
-
-The pin is one of the 33 loads of ``net6940``, a branch of the ``scan_en``
-tree driven by ``place6952``. The ECO buffered the scan enables of the
-``u_lookup/g_slot`` words on that branch, so the net is a changed net, and
-the stage destroyed its whole wire. ``u_lookup/last_key[44]`` lies at
-(58.644, 21.330) um, 16 um from the nearest new buffer. A fourth run,
-``eco1-x``, was the stage of ``4a8e9fc`` with the line that destroys the
-changed nets' wires left out, so the router had to cut only the branches to
-the buffered pins. It stopped in the same way at the same pin after 25
-minutes, with the same 1,175 markers at 80% of the first iteration. The
-destroyed wire is therefore not the cause. What blocks the pin's access
-points, and where the markers lie, was not found: the router writes its
-marker report only after an iteration ends, and no first iteration ended.
-On the stock ``gcd`` design, where one buffer went on a short net, the same
-scheme routed clean in the third iteration.
-
-What was not done and what comes next
--------------------------------------
-
-No ECO database exists, so the ECO's sign-off configuration
-(``signoff/ercolano_eco1.toml``), its views (``make views-eco1``), the flat
-check on it and the release 1.1 verdicts were not run. The next attempt
-reads the pin access of ``u_lookup/last_key[44]`` in a short session of its
-own, locates the markers with a router limited to its first iteration, and
-tries leaving the shared ``scan_en`` branches alone, with the capture
-register one flavour slower (``R`` gave 4 ps more hold on these scan
-enables in the ECO session) and a buffer only where that is not enough.
+     - ``DRT-1231`` at 80% of the first iteration
+   * - ``eco1-z``
+     - 1.0's database unchanged, fillers out, four threads
+     - one untouched net
+     - ``DRT-1231`` at 80% of the first iteration, after 60 min
+   * - ``eco1-p``
+     - ``934aaa6``, buffers on the port nets
+     - changed nets and their short neighbours (131 nets)
+     - stopped by hand at 80% of the first iteration (1,158 markers), once
+       ``eco1-z`` had shown the stop
+   * - ``eco1-full``
+     - ``9ce8251``
+     - every net, every signal wire taken out
+     - 0 markers after the fourth iteration, about 3 h 10 min in all beside other runs; stopped in ``do-6_final.sdc``

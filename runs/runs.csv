@@ -21,3 +21,7 @@ eco1-dev,eco1-hold.rst,ECO detailed routing (stopped),+24.6,0,+8.5,0,,,,,ECO on 
 eco1-a,eco1-hold.rst,ECO detailed routing (DRT-1231),+24.6,0,+7.0,0,,,,,ECO at d2c0bfe on full-4's database; both modes; 3 swaps and 20 buffers; 813 nets guided; 1173 markers in the first iteration; DRT-1231 on u_lookup/last_key[44]/SE
 eco1-b,eco1-hold.rst,ECO detailed routing (DRT-1231),+24.6,0,+7.0,0,,,,,ECO at 4a8e9fc; 369 short nets guided; 1175 markers in the first iteration; DRT-1231 on the same pin of the changed scan_en net
 eco1-x,eco1-hold.rst,ECO detailed routing (DRT-1231),+24.6,0,+7.0,0,,,,,as eco1-b with the changed nets' wires kept; 1175 markers in the first iteration; DRT-1231 on the same pin
+eco1-y,eco1-hold.rst,ECO detailed routing (DRT-1231),+24.6,0,+7.0,0,,,,,as eco1-b with fillers and decaps out for routing; 1175 markers in the first iteration; DRT-1231 on the same pin
+eco1-z,eco1-hold.rst,detailed routing of 1.0's database (DRT-1231),,,,,,,,,full-4's database unchanged; fillers out; one untouched net guided; 1158 markers in the first iteration; DRT-1231 on the same pin
+eco1-p,eco1-hold.rst,ECO detailed routing (stopped),+24.6,0,+7.4,0,,,,,ECO at 934aaa6; 3 swaps and 2 buffers on the port nets of scan_en and scan_in[5]; 131 nets guided; 1158 markers at 80% of the first iteration; stopped by hand
+eco1-full,eco1-hold.rst,ECO detailed routing (clean; final report stopped),+24.2,0,+7.3,0,0,,,,ECO at 9ce8251; 3 swaps and 2 port-net buffers; every signal wire routed again from guides; 0 markers; stopped in do-6_final.sdc on the missing 5_route.sdc
