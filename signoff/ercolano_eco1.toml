@@ -8,13 +8,12 @@ synth = "build/flow/results/asap7/ercolano/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/ercolano/eco1/6_final.odb"
 gds = "build/flow/results/asap7/ercolano/eco1/6_final.gds"
 
-# The ECO only swaps threshold-voltage flavours and puts buffers in the places of fillers and decaps, so
-# no cell of release 1.0 moves and no wire changes outside the changed nets.
+# The ECO only swaps threshold-voltage flavours and puts buffers in the places of filler and decap cells,
+# which placement does not count, so no cell of release 1.0 moves or goes. Every signal net is routed
+# again, so wires are not kept.
 [frozen]
 start = "build/flow/results/asap7/ercolano/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "each inserted buffer takes the place of one filler or decap cell of release 1.0 next to its load"
 
 # Targets of the ECO
 # Hold inside a copy reads at most 2.6 ps worse in flat timing of two abutted copies than alone, so the
@@ -245,6 +244,14 @@ scheme = "reset"
 from = ["u_core_reset.delayed_stage", "u_fabric_reset.delayed_stage"]
 modes = ["func"]
 reason = "each domain's synchronized reset state crosses to the other domain through a synchronizer there"
+
+# In scan shift and capture test_mode bypasses both reset synchronizers (the entries above hold in the
+# functional mode only), so the tester drives the resets to the registers as it drives the scan ports.
+[[crossing]]
+scheme = "other"
+from = ["hresetn", "rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the tester drives rst_n and hresetn straight through each synchronizer's bypass; it changes them only between clock pulses, and ercolano.sdc bounds each to one period of its clock"
 
 # Behavioural models: the shipped fakeram models OR each write into the old
 # word and the shipped register-file model has a single port.
