@@ -15,3 +15,19 @@ ercolano,setup_slack_ns,0.024646
 ercolano,synth_cells,42850
 ercolano,timed_endpoints,32064
 ercolano,wire_length_um,256947
+ercolano-eco1,bench_hit_latency_cycles,14
+ercolano-eco1,bench_hit_shots_per_kcycle,2000
+ercolano-eco1,bench_miss_cost_cycles,9
+ercolano-eco1,cell_area_um2,6439.21
+ercolano-eco1,core_area_um2,19714.9
+ercolano-eco1,die_area_um2,20027.8
+ercolano-eco1,excepted_endpoints,17728
+ercolano-eco1,exceptions,11
+ercolano-eco1,hold_slack_ns,0.007268
+ercolano-eco1,max_delays_ns,14.909
+ercolano-eco1,period_ns,0.909
+ercolano-eco1,power_mw,52.2347
+ercolano-eco1,setup_slack_ns,0.024216
+ercolano-eco1,synth_cells,42850
+ercolano-eco1,timed_endpoints,39758
+ercolano-eco1,wire_length_um,256938
