@@ -12,6 +12,43 @@ specified in the *Ercolano-CAX interface specification*, and these notes add
 what the chip's top level needs to place, clock, reset, power and program the
 copies.
 
+Which views to integrate
+========================
+
+Integrate release 1.1 (release note, section *Release 1.1*). Its views are
+written from the ECO's routed database by ``make views-eco1`` into
+``build/views-eco1/``: the same files as release 1.0's (see Views) and, for
+each corner, a pair of scan shift Liberty views. Release 1.1 keeps release
+1.0's outline, pins, placement and clock tree, so the LEF abstract and the
+chain pin order are the same; every signal net was routed again, so the
+timing figures move by a few picoseconds. Figures in these notes that name
+run ``full-4`` are release 1.0's. Release 1.1's, from its views and the own
+checks on its database (run ``release-11``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Seam from the views, setup at 909 ps and hold
+     - 518.8 ps, 176.6 ps
+     - 635.2 ps, 120.7 ps
+     - 696.9 ps, 87.2 ps
+   * - ``clk`` arrival, earliest to latest
+     - 212.7 to 254.2 ps
+     - 165.3 to 204.5 ps
+     - 138.8 to 178.8 ps
+   * - ``hclk`` arrival, earliest to latest
+     - 73.1 to 81.6 ps
+     - 56.2 to 62.9 ps
+     - 47.2 to 52.7 ps
+   * - Views against the block's own timing, worst arc (func and shift)
+     - 2.4 ps
+     - 2.2 ps
+     - 2.0 ps
+
 Outline and placement
 =====================
 
@@ -233,7 +270,8 @@ behind the pin at SS. Capture is therefore timed at the shift clock only.
 The chip times the switch from the shift views (see Views). Run
 ``scan-views`` timed this mode on that database, ahead of the ECO of
 release 1.1, and found ``scan_en`` 2.7 ps short of hold at FF on three scan
-flops next to its port buffer, which the ECO has to repair.
+flops next to its port buffer. The ECO repaired it: release 1.1's sign-off
+reads hold at +7.3 ps at FF in this mode, and setup at +3,052 ps at SS.
 
 Power
 =====
@@ -343,7 +381,7 @@ matter when the chip is timed from the views:
 The scan ports have arcs in the functional views too, but ``scan_en`` has
 none there, since those views are written with it held low. Release 1.1
 adds a pair of scan shift views for each corner (``make views-eco1`` writes
-them from the ECO's database, once that is built, into ``build/views-eco1/``
+them from the ECO's database into ``build/views-eco1/``
 beside the functional views), for example
 ``ercolano_shift_SS_late.lib`` and ``ercolano_shift_SS_early.lib``, and
 ``ercolano_shift.sdc`` holds the matching constraints. They are written in
@@ -538,9 +576,11 @@ paths from or to budgeted ports, because the chip's clock driver counts early
 on the reference register's side and late on the other, while no path inside
 a copy reads more than 0.11 ps worse. The hold target inside the block is
 therefore 6 ps, the least that the specification allows. Release 1.0 keeps
-4.5 ps at FF, and release 1.1 is to reach 6 ps by ECO (release note, section
-*Towards release 1.1*). A hardened copy cannot be repaired at the chip, so
-flat timing of the chip must find no hold miss inside a copy.
+4.5 ps at FF. Release 1.1 reaches +7.3 ps at FF in sign-off by ECO (release
+note, section *Release 1.1*), and the same check on its database reads
++6.6 ps inside a copy at FF and +23.3 ps at SS, in both modes, with no miss
+inside a copy or at the seam. A hardened copy cannot be repaired at the
+chip, so flat timing of the chip must find no hold miss inside a copy.
 
 The block's IR drop was analysed only from the feed points assumed above.
 No dynamic drop, electromigration or current-density analysis was run. No

@@ -1,12 +1,16 @@
-=============================
-Ercolano-CAX release 1.0
-=============================
+==========================
+Ercolano-CAX release notes
+==========================
 
 Release 1.0 is the routed ``ercolano`` block of run ``full-4`` and its
-hand-off views.
+hand-off views. Release 1.1 is an ECO on release 1.0's routed database, with
+views of its own; it is the release to integrate (section *Release 1.1*).
+
+Release 1.0
+===========
 
 Commit and run
-==============
+--------------
 
 * The block was built by ``make signoff`` from a clean checkout of commit
   ``60c9f21`` with eight threads (``NUM_CORES = 8``): synthesis to GDS, the
@@ -37,7 +41,7 @@ The figures of the release are the README's targets table and
 ``runs/signoff-full.rst`` (run ``full-4``).
 
 Views built
-===========
+-----------
 
 ``make views`` wrote these from ``6_final.odb`` of the run into
 ``build/views/``. None of them is committed; the command above rebuilds
@@ -69,7 +73,7 @@ them.
 How to read them is in the integration notes, section Views.
 
 Open items and limits of the release
-====================================
+------------------------------------
 
 No target is open and ``signoff/pending`` is empty. What the release does
 not cover, or covers only as an estimate:
@@ -98,15 +102,125 @@ netlist's logic, placement, the clock tree, the pins and the outline are
 ``signoff/ercolano.toml`` stay as released, and ``make signoff`` still
 builds it first.
 
-The ECO slows three cells by one threshold-voltage flavour (``L`` to ``R``)
-and puts a ``BUFx2_ASAP7_75t_R`` on each of the port nets of ``scan_en``
-and ``scan_in[5]``, in the places of filler cells. The router could not
-route into 1.0's wires (run record *Release 1.1 hold ECO*), so every signal
-net was routed again from its guides.
+The ECO slows three cells by one threshold-voltage flavour (``L`` to ``R``:
+the ``scan_en`` port buffer and the two registers that launch the worst SRAM
+inputs) and puts a ``BUFx2_ASAP7_75t_R`` on each of the port nets of
+``scan_en`` and ``scan_in[5]``, in the places of filler cells. The router
+could not route into 1.0's wires (run record *Release 1.1 hold ECO*), so
+every signal net was routed again from its guides. No RTL or test change
+was needed, so ``eco/`` holds no patch.
 
-Release 1.1 is not signed off yet. The ECO routed clean in run
-``eco1-full`` with hold at +7.3 ps at FF in both modes and setup at
-+24.2 ps at SS in the ECO session, but its final report stopped on a
-missing SDC copy (now fixed in the Makefile), so the GDS, the views, the
-sign-off of ``signoff/ercolano_eco1.toml``, its own checks and the release
-verdicts were not run.
+Commit and runs
+---------------
+
+* Run ``eco1-full`` built the ECO with ``make eco1`` from a clean clone of
+  commit ``9ce8251`` on release 1.0's build (eight threads), and stopped in
+  the final report on a missing SDC copy. The rest of the recipe, as
+  committed in ``d4bd8dd`` (the copy, the final report and the GDS), was
+  run by hand on its results, since no input of the stage had changed, and
+  ``make views-eco1`` wrote the views.
+* ``signoff run signoff/ercolano_eco1.toml --out build/signoff-eco1-a`` at
+  ``d4bd8dd`` failed ``crossings`` (the resets in the shift mode, where
+  ``test_mode`` bypasses their synchronizers and ``scan_en`` is now free,
+  had no entry), ``frozen`` (an exception for filler cells that matched no
+  change) and ``record``. Commit ``3f93163`` mends the configuration.
+* ``signoff run signoff/ercolano_eco1.toml --record`` from a clean clone of
+  ``3f93163`` beside the working checkout wrote the rows of
+  ``ercolano-eco1`` in ``runs/signoff.csv`` (commit ``dc63841``) and gave
+  ``SIGNOFF PASS ercolano-eco1: 30 passed; not applicable: antenna,
+  rebuilt, levels, record``.
+* ``--release`` from the same clone at ``dc63841`` gave::
+
+    SIGNOFF PASS ercolano-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+  with ``lock``, ``record``, ``frozen`` and ``goals`` passing.
+* ``make signoff`` from that clone at ``dc63841`` (run ``release-11``)
+  found every stage built, since their inputs had not changed, and ran both
+  sign-off configurations and the own checks of both databases, in
+  69 minutes on eight threads, and ended with exit status 0::
+
+    SIGNOFF PASS ercolano: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    own checks: 8 passed, 0 failed
+    SIGNOFF PASS ercolano-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    own checks: 8 passed, 0 failed
+
+  Release 1.0's figures in it repeat run ``full-4``. It rebuilt no stage,
+  so it shows that the committed files sign the built databases off, not
+  that a build from nothing repeats them: that was last shown for release
+  1.0 (run ``full-4``) and for the ECO by run ``eco1-full``.
+* ``signoff run signoff/ercolano.toml --release`` from the same clone at
+  ``dc63841`` gave ``SIGNOFF PASS ercolano: 30 passed; not applicable:
+  frozen, antenna, rebuilt, levels``, with ``lock`` passing.
+* Own checks of the ECO's database and views (``make own-checks`` with the
+  ECO's results, ``VIEW_MODES="func shift"``): 8 of 8, with flat timing of
+  two abutted copies reading hold +6.6 ps inside a copy at FF in both
+  modes, no miss.
+
+Figures
+-------
+
+From sign-off of ``signoff/ercolano_eco1.toml``; the README's targets table
+has every target with release 1.0's figure beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Hold at FF, func and shift
+     - +4.5 ps (1.1's shift mode on 1.0's database: -2.7 ps)
+     - +7.3 ps (goal at least +6 ps)
+   * - Setup at SS, func
+     - +24.6 ps
+     - +24.2 ps (goal at least +19.6 ps)
+   * - Hold inside a copy, flat timing of two abutted copies at FF
+     - +2.8 ps
+     - +6.6 ps
+   * - Cells added, resized, moved, removed
+     -
+     - 2, 3, 0, 0
+   * - Clock pin slew at TT, signal slew at SS
+     - 19.6 ps, 250.5 ps
+     - 19.8 ps, 253.1 ps
+   * - Static IR drop, VDD
+     - 1.76%
+     - 1.76%
+
+Views built
+-----------
+
+``make views-eco1`` writes into ``build/views-eco1/`` the same files as
+release 1.0's ``build/views/``, from the ECO's database, and beside them
+``ercolano_shift_SS_late.lib``, ``ercolano_shift_SS_early.lib`` and the same
+for TT and FF: the scan shift views, with the arcs of ``scan_in``,
+``scan_out`` and ``scan_en`` against ``clk`` and ``hclk`` at 100 MHz.
+``ercolano_shift.sdc`` is the matching mode. How to read them is in the
+integration notes, sections *Which views to integrate* and *Views*.
+
+Open items and limits of the release
+------------------------------------
+
+``signoff/pending`` is empty. Known and left open:
+
+* Mutant 26 of the default draw (an inverted dose row bit in the emitter's
+  fill) survives. ``make formal-emitter`` proves that it changes no port of
+  the emitter, so no bench at the ports can catch it.
+* Mutant 5 of the draw with seed 11 (97 of seed 12 is the same fault)
+  survives. The clear that it removes only chooses between two outcomes of
+  both resets during a configuration transfer, which the interface
+  specification allows and the RTL itself gives (run record *Mutants:
+  survivors of four draws*,
+  section *Both resets*).
+* Mutant 30 of the draw with seed 13 survives: the lookup holds one
+  placement fewer while ``shot_tready`` is low, a capacity that the
+  specification does not give.
+* The SRAMs are the platform's fake macros with typical timing only, so
+  paths that touch them, their power and the IR drop at them are estimates.
+  Sign-off's worst hold of release 1.1 is such a path (``u_chain`` into the
+  west shot bank's write data).
+* No dynamic IR drop, electromigration or ATPG was run; the scan chains were
+  checked for shift only. The Liberty views have no arc on ``test_mode`` and
+  no ``pg_pin`` groups.
+* The views' bad-input cases were run on views written from release 1.0's
+  database, not again on the ECO's.

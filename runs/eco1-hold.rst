@@ -130,8 +130,11 @@ flow. Placement, the clock tree and every cell but the five above stay as
 Figures
 -------
 
-The ECO session's figures after routing, from the SPEF that it extracted
-(sign-off of the ECO configuration was not run yet):
+The ECO session's figures after routing, from the SPEF that it extracted,
+against sign-off of each configuration (``signoff run`` of
+``signoff/ercolano.toml`` on 1.0's database and of
+``signoff/ercolano_eco1.toml`` on the ECO's, ``--record``, from a clean
+clone of commit ``3f93163``; ``report.json`` of each):
 
 .. list-table::
    :header-rows: 1
@@ -139,31 +142,134 @@ The ECO session's figures after routing, from the SPEF that it extracted
    * - Figure
      - Before (1.0's database)
      - After the changes, 1.0's parasitics
-     - After routing
+     - After routing, ECO session
+     - After routing, sign-off
    * - setup at SS, func
      - +24.6 ps
      - +24.6 ps
+     - +24.2 ps
      - +24.2 ps
    * - hold at FF, func
      - +4.5 ps
      - +7.4 ps
      - +7.3 ps
+     - +7.3 ps
    * - hold at FF, shift
      - -2.7 ps
      - +7.4 ps
+     - +7.3 ps
      - +7.3 ps
    * - hold at SS, func and shift
      - +16.0 and +5.8 ps
      - +24.7 ps
      - +24.9 ps
+     - +24.5 ps in both
 
-No endpoint lies under 7 ps after routing in any class. The router ended
-with 0 markers after its fourth iteration (18 after the third). The stage
-then stopped in the flow's final report, because ``do-6_final.sdc`` copies
-``5_route.sdc``, which the stage does not write; the Makefile now copies
-``6_1_fill.sdc`` to that name first. The final report, GDS, views, the
-ECO's sign-off, its own checks and the release verdicts of 1.1 were not
-run.
+Sign-off's hold at FF now ends on an SRAM input,
+``u_chain/shot_load_data[12]`` to ``u_shot0`` pin ``wd_in[12]``, at +7.3 ps
+in both modes; 1.0's ended on ``scan_in[5]`` to
+``u_chain/g_directory[60].row[4]/SI`` at +4.5 ps. No endpoint lies under
+7 ps in the ECO session after routing, in any class. The router ended with
+0 markers after its fourth iteration (18 after the third).
+
+Before and after, by class and figure, with sign-off's figures unless the
+row says otherwise. "Before" is release 1.0 (run ``full-4``, and the
+1.1 shift mode on its database where the row says shift):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Hold at FF, port paths (ECO session)
+     - +4.5 ps func (``scan_in[5]``), -2.7 ps shift (``scan_en``)
+     - over 7 ps
+   * - Hold at FF, SRAM inputs (ECO session)
+     - +6.9 ps (2 endpoints)
+     - +7.3 ps (sign-off's worst endpoint)
+   * - Hold at FF, scan hops and functional paths (ECO session)
+     - over 7 ps
+     - over 7 ps
+   * - Hold at FF inside a copy, flat timing of two abutted copies
+     - +2.8 ps (own checks of 1.0 from a clean clone)
+     - +6.6 ps in func and in shift, no miss
+   * - Cells added, resized, moved, removed (sign-off ``frozen``)
+     - 
+     - 2, 3, 0, 0
+   * - Placed cells
+     - 46,001
+     - 46,003
+   * - Setup at SS, func
+     - +24.6 ps
+     - +24.2 ps
+   * - Setup at SS, shift
+     - +6,332 ps (``scan_en`` held)
+     - +3,052 ps (``scan_en`` free with its budget)
+   * - Clock pin slew at TT
+     - 19.6 ps
+     - 19.8 ps
+   * - Signal slew at SS and FF
+     - 250.5 and 212.9 ps
+     - 253.1 and 214.4 ps
+   * - Static IR drop, VDD and VSS
+     - 1.76% and 1.73%
+     - 1.76% and 1.73%
+   * - ``clk`` insertion and skew at SS (own clock check)
+     - 294.0 and 32.4 ps
+     - 294.2 and 33.0 ps
+   * - Power at the workload
+     - 52.2 mW
+     - 52.2 mW
+   * - Wire length, vias
+     - 256,947 um, 450,812
+     - 256,938 um, 451,474
+
+Routing every signal net again moved clock pin and signal slew by less than
+3 ps, and left the IR drop where it was.
+
+Sign-off
+--------
+
+Each run from a clean clone beside the working checkout, on the same build
+folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, commit
+     - Verdict
+   * - ``signoff run signoff/ercolano_eco1.toml``, ``d4bd8dd``
+     - ``SIGNOFF FAIL``: 28 passed; failed crossings (818 reset crossings
+       in the shift mode with no entry), frozen (the ``FILLER_*`` exception
+       matched no change) and record (no rows yet)
+   * - the same with ``--record``, ``3f93163``
+     - ``SIGNOFF PASS ercolano-eco1: 30 passed; not applicable: antenna,
+       rebuilt, levels, record``
+   * - the same with ``--release``, ``dc63841``
+     - ``SIGNOFF PASS ercolano-eco1: 31 passed; not applicable: antenna,
+       rebuilt, levels``
+   * - ``make signoff`` (run ``release-11``), ``dc63841``
+     - 1.0 ``SIGNOFF PASS`` (30 passed), own checks 8 of 8; ECO ``SIGNOFF
+       PASS`` (31 passed), own checks 8 of 8; 69 min, no stage rebuilt
+
+From ``report.json`` of the ECO's ``--record`` run, the items of
+``goals`` and ``frozen`` and the worst hold at FF (``slack``)::
+
+  goals     hold_slack_ns 0.007268 (at least 0.006)
+  goals     setup_slack_ns 0.024216 (at least 0.0196)
+  frozen    ports 0 changes
+  frozen    logic 0 changes
+  frozen    clock_tree 0 changes
+  frozen    pins 0 changes
+  frozen    pin_order 0 changes
+  frozen    outline 0 changes
+  frozen    placement 0 changes
+  slack     hold/func/FF 0.007268 ns (at least 0), u_chain/shot_load_data[12]$_DFFE_PP_/QN to u_shot0/g_macro.u_macro/wd_in[12]
+  slack     hold/shift/FF 0.007268 ns (at least 0), u_chain/shot_load_data[12]$_DFFE_PP_/QN to u_shot0/g_macro.u_macro/wd_in[12]
+
+Its figures ``cells_added``, ``cells_resized``, ``cells_moved`` and
+``cells_removed`` are 2, 3, 0 and 0.
 
 Runs
 ----
@@ -212,4 +318,9 @@ Each run used eight threads. The first iteration of detailed routing took
    * - ``eco1-full``
      - ``9ce8251``
      - every net, every signal wire taken out
-     - 0 markers after the fourth iteration, about 3 h 10 min in all beside other runs; stopped in ``do-6_final.sdc``
+     - 0 markers after the fourth iteration, about 3 h 10 min in all beside
+       other runs; stopped in ``do-6_final.sdc``, on the missing
+       ``5_route.sdc``. The rest of the recipe at ``d4bd8dd`` (the copy to
+       ``5_route.sdc``, ``do-6_final.sdc``, ``do-6_report`` and
+       ``do-gds``) was then run by hand on these results, about 20 minutes,
+       and the stage's stamp written, since its inputs had not changed.

@@ -324,6 +324,52 @@ hold of a copy drops by 1.66 ps (FF). The ECO's hold target is the larger
 of that difference plus 2 ps and 6 ps, so it stays at 6 ps. The BUFx4
 driver (2.5 ps at most) leaves it there as well.
 
+Figures of release 1.1
+----------------------
+
+The same check on the ECO's database and views (``make own-checks`` with
+the ECO's results, views and shift constraints, in ``build/checks-eco1``
+of a clean clone; it started at commit ``d4bd8dd``, and the clone moved to
+``3f93163`` during the run, which changed only the ECO's sign-off
+configuration, a file that no own check reads), worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Hold inside a copy, flat
+     - Hold, block alone
+     - Hold at the seam
+     - Largest hold drop, flat minus alone
+   * - SS, func
+     - +23.3
+     - +24.5
+     - +165.8
+     - -2.6 at ``u_east/u_ahb/ahb_hrdata[5]/D``
+   * - SS, shift
+     - +23.3
+     - +24.5
+     - +165.8
+     - -2.6 at ``u_east/u_ahb/ahb_hrdata[5]/D``
+   * - FF, func
+     - +6.6
+     - +7.3
+     - +78.9
+     - -1.5 at ``u_east/u_emitter/fill_geometry[489]/SI``
+   * - FF, shift
+     - +6.6
+     - +7.3
+     - +78.9
+     - -1.5 at ``u_east/u_emitter/fill_geometry[493]/SE``
+
+The worst flat hold inside a copy at FF, +6.6 ps, is on the west copy's
+chain register ``u_chain/chain_west[62]``, a path from
+``chain_in``, so the loss is again on a budgeted port; paths that stay
+inside a copy read at most 0.01 ps worse at FF and 0.10 ps at SS. The check
+passed in all four, with no miss inside a copy or at the seam, and the
+block alone gives the same figures as sign-off (+7.3 ps at FF, +24.5 ps at
+SS).
+
 Bad inputs
 ----------
 

@@ -24,4 +24,5 @@ eco1-x,eco1-hold.rst,ECO detailed routing (DRT-1231),+24.6,0,+7.0,0,,,,,as eco1-
 eco1-y,eco1-hold.rst,ECO detailed routing (DRT-1231),+24.6,0,+7.0,0,,,,,as eco1-b with fillers and decaps out for routing; 1175 markers in the first iteration; DRT-1231 on the same pin
 eco1-z,eco1-hold.rst,detailed routing of 1.0's database (DRT-1231),,,,,,,,,full-4's database unchanged; fillers out; one untouched net guided; 1158 markers in the first iteration; DRT-1231 on the same pin
 eco1-p,eco1-hold.rst,ECO detailed routing (stopped),+24.6,0,+7.4,0,,,,,ECO at 934aaa6; 3 swaps and 2 buffers on the port nets of scan_en and scan_in[5]; 131 nets guided; 1158 markers at 80% of the first iteration; stopped by hand
-eco1-full,eco1-hold.rst,ECO detailed routing (clean; final report stopped),+24.2,0,+7.3,0,0,,,,ECO at 9ce8251; 3 swaps and 2 port-net buffers; every signal wire routed again from guides; 0 markers; stopped in do-6_final.sdc on the missing 5_route.sdc
+eco1-full,eco1-hold.rst,ECO to GDS and views,+24.2,0,+7.3,0,0,46003,6439,18.9,ECO at 9ce8251; 3 swaps and 2 port-net buffers; every signal wire routed again from guides; 0 markers; stopped in do-6_final.sdc on the missing 5_route.sdc; the rest of the recipe run by hand at d4bd8dd; figures from sign-off at 3f93163 (SIGNOFF PASS with --record)
+release-11,eco1-hold.rst,sign-off of 1.0 and the ECO (make signoff; no stage rebuilt),+24.2,0,+7.3,0,0,46003,6439,18.9,make signoff at dc63841 from a clean clone on the built stages; 1.0 SIGNOFF PASS 30 passed and own checks 8 of 8; ECO SIGNOFF PASS 31 passed and own checks 8 of 8 (flat hold +6.6 ps inside a copy at FF); 69 min

@@ -197,9 +197,15 @@ the bad-input script are counted as skipped.
 What was not run
 ----------------
 
-The ECO's database does not exist yet, so none of this was run on it, and
-the hold miss of ``scan_en`` at FF stays open until the ECO repairs it. The
-views check (``make check-views``) passes on ``build/views-eco1`` but was not
+This record's figures are from views written from release 1.0's database.
+On the ECO's database (run ``eco1-full``), ``make views-eco1`` wrote the
+views again, and the own checks with ``VIEW_MODES="func shift"`` passed:
+2,064 arcs of 595 ports in the shift views at each corner, none beyond
+10 ps, worst 2.4, 2.2 and 2.0 ps at SS, TT and FF, and the seam in shift
+with hold +176.6 ps at SS and +87.2 ps at FF. Sign-off of the ECO reads worst hold
++7.3 ps at FF in shift, on an SRAM input, so every ``scan_en`` path has at
+least that (release note, section *Release 1.1*).
+The bad-input cases were not run again on the ECO's views. The views check (``make check-views``) passes on ``build/views-eco1`` but was not
 extended, so it still reads the functional Liberty views alone. No ATPG and
 no at-speed capture were analysed: the ``scan_en`` tree alone is almost four
 ``clk`` periods deep.
