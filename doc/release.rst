@@ -222,5 +222,6 @@ Open items and limits of the release
 * No dynamic IR drop, electromigration or ATPG was run; the scan chains were
   checked for shift only. The Liberty views have no arc on ``test_mode`` and
   no ``pg_pin`` groups.
-* The views' bad-input cases were run on views written from release 1.0's
-  database, not again on the ECO's.
+* The views check (``make check-views``) reads the functional Liberty views
+  alone; the boundary and abutment checks read the shift views too, and
+  their 11 bad-input cases were caught on the ECO's views.

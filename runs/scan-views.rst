@@ -205,7 +205,11 @@ views again, and the own checks with ``VIEW_MODES="func shift"`` passed:
 with hold +176.6 ps at SS and +87.2 ps at FF. Sign-off of the ECO reads worst hold
 +7.3 ps at FF in shift, on an SRAM input, so every ``scan_en`` path has at
 least that (release note, section *Release 1.1*).
-The bad-input cases were not run again on the ECO's views. The views check (``make check-views``) passes on ``build/views-eco1`` but was not
+The bad-input cases, run again on the ECO's views and database
+(``python3 signoff/checks/views_bad_inputs.py --views build/views-eco1
+--odb`` the ECO's ``6_final.odb``, four threads, from a clean clone of
+commit ``1dd8424``), were all caught: ``11 passed, 0 failed, 0 skipped``.
+The views check (``make check-views``) passes on ``build/views-eco1`` but was not
 extended, so it still reads the functional Liberty views alone. No ATPG and
 no at-speed capture were analysed: the ``scan_en`` tree alone is almost four
 ``clk`` periods deep.
