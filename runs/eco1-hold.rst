@@ -172,6 +172,12 @@ in both modes; 1.0's ended on ``scan_in[5]`` to
 7 ps in the ECO session after routing, in any class. The router ended with
 0 markers after its fourth iteration (18 after the third).
 
+The flow's own final report of the ECO (``6_report``, commit ``d4bd8dd``)
+reads hold +4.3 ps on the same SRAM input and setup +24.2 ps. It reads
+one SPEF for both corners, which leaves fast-corner hold a few picoseconds
+off; sign-off, and the ECO session with a SPEF read for each corner, read
++7.3 ps. The stage is judged by sign-off's figure only.
+
 Before and after, by class and figure, with sign-off's figures unless the
 row says otherwise. "Before" is release 1.0 (run ``full-4``, and the
 1.1 shift mode on its database where the row says shift):
