@@ -146,8 +146,21 @@ Commit and runs
 
   Release 1.0's figures in it repeat run ``full-4``. It rebuilt no stage,
   so it shows that the committed files sign the built databases off, not
-  that a build from nothing repeats them: that was last shown for release
-  1.0 (run ``full-4``) and for the ECO by run ``eco1-full``.
+  that a build from nothing repeats them.
+* Two later runs of ``make signoff`` at ``4a9454f``, each from a clean clone
+  with a build folder of its own, show that (run record *Both releases
+  rebuilt by make*). Run ``fresh-1`` built release 1.0 from an empty build
+  folder to a ``6_final.odb`` with the same bytes as the one signed off
+  above, with ``SIGNOFF PASS`` (29 passed, ``record`` passing; ``lock``
+  N/A there) and the own checks 8 of 8. Run ``eco1-make`` started from
+  release 1.0's built stages and built the ECO by make, its whole recipe
+  for the first time, to a ``6_final.odb`` with the same bytes as run
+  ``eco1-full``'s, with ``SIGNOFF PASS ercolano-eco1: 30 passed`` (``record``
+  and ``goals`` passing, ``lock`` N/A there) and the own checks 8 of 8, in
+  3 h 18 min. Run ``fresh-1`` went on
+  to build the ECO from its own release 1.0 database and had not ended when
+  this note was written, so no single run has yet built and signed off both
+  releases from nothing.
 * ``signoff run signoff/ercolano.toml --release`` from the same clone at
   ``dc63841`` gave ``SIGNOFF PASS ercolano: 30 passed; not applicable:
   frozen, antenna, rebuilt, levels``, with ``lock`` passing.

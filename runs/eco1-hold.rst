@@ -258,6 +258,13 @@ folder:
    * - ``make signoff`` (run ``release-11``), ``dc63841``
      - 1.0 ``SIGNOFF PASS`` (30 passed), own checks 8 of 8; ECO ``SIGNOFF
        PASS`` (31 passed), own checks 8 of 8; 69 min, no stage rebuilt
+   * - ``make signoff`` (run ``eco1-make``), ``4a9454f``, a clone with
+       release 1.0's built stages only
+     - the ECO built by make, to the same ``6_final.odb`` bytes as
+       ``eco1-full``; 1.0 ``SIGNOFF PASS`` (29 passed), own checks 8 of 8;
+       ECO ``SIGNOFF PASS`` (30 passed, ``record`` passing), own checks 8
+       of 8; ``lock`` N/A in both, as the clone had no locked copy beside
+       it; 3 h 18 min (run record *Both releases rebuilt by make*)
 
 From ``report.json`` of the ECO's ``--record`` run, the items of
 ``goals`` and ``frozen`` and the worst hold at FF (``slack``)::
