@@ -158,9 +158,12 @@ Commit and runs
   ``eco1-full``'s, with ``SIGNOFF PASS ercolano-eco1: 30 passed`` (``record``
   and ``goals`` passing, ``lock`` N/A there) and the own checks 8 of 8, in
   3 h 18 min. Run ``fresh-1`` went on
-  to build the ECO from its own release 1.0 database and had not ended when
-  this note was written, so no single run has yet built and signed off both
-  releases from nothing.
+  to build the ECO from its own release 1.0 database, to a ``6_final.odb``
+  with the same bytes as run ``eco1-full``'s, 5 h 27 min after it started;
+  its sign-off gave ``SIGNOFF PASS ercolano-eco1: 30 passed`` (``record``
+  and ``goals`` passing, ``lock`` N/A) 5 h 46 min after the start. So one
+  ``make signoff`` from nothing has built and signed off both releases; its
+  own checks of the ECO had not ended when this note was written.
 * ``signoff run signoff/ercolano.toml --release`` from the same clone at
   ``dc63841`` gave ``SIGNOFF PASS ercolano: 30 passed; not applicable:
   frozen, antenna, rebuilt, levels``, with ``lock`` passing.

@@ -22,9 +22,9 @@ on the machine's 15 cores, eight threads each (``NUM_CORES=8``).
    * - ``fresh-1``
      - empty
      - release 1.0 from synthesis to GDS and views, then the ECO
-     - 1.0 to GDS in 2 h 38 min; the ECO had not ended when this record
-       was written
-     - none yet
+     - 1.0 to GDS in 2 h 38 min; the ECO and its views 5 h 33 min after
+       the start; see *Run fresh-1*
+     - none when this record was written
    * - ``eco1-make``
      - release 1.0's built stages, stamps and views, copied from the build
        folder that ``release-11`` signed off, without any file of the ECO
@@ -123,15 +123,28 @@ From an empty build folder make built release 1.0 from synthesis (started
   SIGNOFF PASS ercolano: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
   own checks: 8 passed, 0 failed
 
-``record`` passes, so its figures repeat run ``full-4``. Make then started
-the ECO stage on this database at 18:53; it had not ended when this record
-was written. Its ``6_final.odb``
+``record`` passes, so its figures repeat run ``full-4``. Its ``6_final.odb``
 (``4cd1ad6cb0e0``) and ``6_final.v`` (``6165a4fc5112``) are the same bytes
 as those of the build that ``release-11`` signed off, and so the same
 database from which ``eco1-make`` started. Its SPEF differs only in the
 ``*DATE`` line, its six Liberty views are the same bytes (``cmp``), and its
 ``6_final.sdc`` differs only in where the two ``set_timing_derate`` lines of
 one SRAM (``fakeram_256x128``) stand among the others.
+
+Make then started
+the ECO stage on this database at 18:53 and ended it at 21:06, with views
+at 21:12. The ECO's ``6_final.odb`` (``dc0068b31b42``), ``6_final.v`` and
+``6_final.sdc`` are the same bytes as those of ``eco1-full`` and
+``eco1-make``, its SPEF differs only in the ``*DATE`` line, and its
+functional views and shift views at SS are the same bytes. Its sign-off, 5 h 46 min after the
+start::
+
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS ercolano-eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The own checks of the ECO that make runs last had not ended when this
+record was written, so the run's exit status is not recorded here.
 
 What this shows
 ---------------
@@ -140,4 +153,5 @@ At eight threads the committed files build release 1.0 from nothing to the
 same database bit for bit, and build the ECO from that database to the same
 database bit for bit, and each is signed off with ``record`` passing. That
 one ``make signoff`` from nothing gives the same result for both releases
-follows from the two runs together; no single run has yet shown it.
+follows from the two runs together, and run ``fresh-1`` built both
+databases so in one run.
