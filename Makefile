@@ -12,8 +12,10 @@ STAMPS := $(WORK)/stamps
 # The platform overwrites DONT_USE_CELLS from the design's settings, so it goes on the command line.
 # DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Runs repeat exactly only at a fixed thread count: releases 1.0 and 1.1 and the compact part were built at 8.
+THREADS ?= 8
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
+	WORK_HOME=$(WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/ercolano.sdc flow/repair.sdc
@@ -30,6 +32,7 @@ GLOBAL_ODB := $(RESULTS)/3_3_place_gp.odb
 FINAL_ODB := $(RESULTS)/6_final.odb
 VIEWS := $(CURDIR)/build/views
 
+.PHONY: check-floorplan-bad ci-place-compact early-compact
 .PHONY: all synth floorplan global place ci-place early picture check-floorplan cases bench model ci \
 	picture-routed picture-eco1 cts route eco eco1 gds views signoff own-checks clean-flow FORCE
 
@@ -172,29 +175,32 @@ VIEWS_ECO1_RESULTS := $(WORK)/results/asap7/ercolano/eco1
 VIEWS_ECO1_INPUTS := flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/eco1_views_liberty.tcl \
 	flow/eco1_views_sdc.tcl flow/func.sdc flow/eco1_shift.sdc flow/ercolano.sdc flow/eco1_scan_en.sdc \
 	signoff/checks/corner_libs.tcl
-VIEWS_ECO1_RUN = VIEWS_DIR=$(VIEWS_ECO1) VIEWS_ODB=$(VIEWS_ECO1_RESULTS)/6_final.odb \
-	VIEWS_SPEF=$(VIEWS_ECO1_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) ERCOLANO_ROOT=$(CURDIR) \
-	openroad -exit -no_init -threads $(VIEWS_THREADS)
-
 $(STAMPS)/views_eco1.sum: $(STAMPS)/eco1.done FORCE
 	$(call hash_inputs,$(addprefix $(VIEWS_ECO1_RESULTS)/6_final.,odb spef gds) $(VIEWS_ECO1_INPUTS))
 
-$(STAMPS)/views_eco1.done: $(STAMPS)/views_eco1.sum
-	rm -rf $(VIEWS_ECO1)
-	mkdir -p $(VIEWS_ECO1)
+# Views in both modes, as release 1.1 has them: $(1) the views folder, $(2) the results folder
+define views_both_modes
+	rm -rf $(1)
+	mkdir -p $(1)
 	for corner in SS TT FF; do \
 		for script in views_liberty eco1_views_liberty; do \
-			log=$(VIEWS_ECO1)/$${script}_$$corner.log; \
-			VIEWS_CORNER=$$corner $(VIEWS_ECO1_RUN) flow/$$script.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+			log=$(1)/$${script}_$$corner.log; \
+			VIEWS_CORNER=$$corner $(call views_run,$(1),$(2)) flow/$$script.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		done; \
 	done
-	VIEWS_MODE=func $(VIEWS_ECO1_RUN) flow/views_sdc.tcl > $(VIEWS_ECO1)/sdc_func.log 2>&1 || \
-		{ tail -20 $(VIEWS_ECO1)/sdc_func.log; exit 1; }
-	$(VIEWS_ECO1_RUN) flow/eco1_views_sdc.tcl > $(VIEWS_ECO1)/sdc_shift.log 2>&1 || \
-		{ tail -20 $(VIEWS_ECO1)/sdc_shift.log; exit 1; }
-	$(VIEWS_ECO1_RUN) flow/views.tcl > $(VIEWS_ECO1)/views.log 2>&1 || { tail -20 $(VIEWS_ECO1)/views.log; exit 1; }
-	cp $(VIEWS_ECO1_RESULTS)/6_final.gds $(VIEWS_ECO1)/ercolano.gds
-	cp $(VIEWS_ECO1_RESULTS)/6_final.spef $(VIEWS_ECO1)/ercolano.spef
+	VIEWS_MODE=func $(call views_run,$(1),$(2)) flow/views_sdc.tcl > $(1)/sdc_func.log 2>&1 || \
+		{ tail -20 $(1)/sdc_func.log; exit 1; }
+	$(call views_run,$(1),$(2)) flow/eco1_views_sdc.tcl > $(1)/sdc_shift.log 2>&1 || \
+		{ tail -20 $(1)/sdc_shift.log; exit 1; }
+	$(call views_run,$(1),$(2)) flow/views.tcl > $(1)/views.log 2>&1 || { tail -20 $(1)/views.log; exit 1; }
+	cp $(2)/6_final.gds $(1)/ercolano.gds
+	cp $(2)/6_final.spef $(1)/ercolano.spef
+endef
+views_run = VIEWS_DIR=$(1) VIEWS_ODB=$(2)/6_final.odb VIEWS_SPEF=$(2)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	ERCOLANO_ROOT=$(CURDIR) openroad -exit -no_init -threads $(VIEWS_THREADS)
+
+$(STAMPS)/views_eco1.done: $(STAMPS)/views_eco1.sum
+	$(call views_both_modes,$(VIEWS_ECO1),$(VIEWS_ECO1_RESULTS))
 	touch $@
 
 .PHONY: views-eco1
@@ -210,6 +216,143 @@ eco: $(STAMPS)/eco.done
 gds: $(STAMPS)/gds.done
 views: $(STAMPS)/views.done
 eco1: $(STAMPS)/eco1.done
+
+# Compact derivative, ercolano_compact: the same synthesized netlist in the compact outline, as a flow
+# variant of its own (results in .../ercolano/compact). Its stages follow release 1.0's, with the outline,
+# macro and pin scripts of flow/compact/, repair against both modes' hold, a last fix in both modes on the
+# routed database, and the flow's own timing report read one corner a session.
+COMPACT_RESULTS := $(WORK)/results/asap7/ercolano/compact
+ORFS_COMPACT := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/compact/config.mk \
+	WORK_HOME=$(WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=compact
+COMPACT_SYNTH_INPUTS := flow/compact/config.mk flow/compact/repair.sdc flow/config.mk flow/repair.sdc \
+	flow/ercolano.sdc flow/eco1_scan_en.sdc
+COMPACT_FLOORPLAN_INPUTS := flow/compact/floorplan.tcl flow/compact/macros.tcl flow/compact/pins.tcl \
+	flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+COMPACT_CTS_INPUTS := flow/compact/cts_post.tcl $(CTS_INPUTS)
+COMPACT_ECO_INPUTS := flow/compact/eco.tcl flow/eco_spef.tcl flow/func.sdc flow/eco1_shift.sdc
+COMPACT_REPORT_INPUTS := flow/compact/report.tcl signoff/checks/corner_libs.tcl
+COMPACT_PLACED_ODB := $(COMPACT_RESULTS)/3_place.odb
+COMPACT_GLOBAL_ODB := $(COMPACT_RESULTS)/3_3_place_gp.odb
+COMPACT_FINAL_ODB := $(COMPACT_RESULTS)/6_final.odb
+
+$(STAMPS)/compact_synth.sum: $(STAMPS)/synth.done FORCE
+	$(call hash_inputs,$(STAMPS)/synth.sum $(COMPACT_SYNTH_INPUTS))
+
+$(STAMPS)/compact_floorplan.sum: $(STAMPS)/compact_synth.done FORCE
+	$(call hash_inputs,$(STAMPS)/compact_synth.sum $(COMPACT_FLOORPLAN_INPUTS))
+
+$(STAMPS)/compact_global.sum: $(STAMPS)/compact_floorplan.done FORCE
+	$(call hash_inputs,$(STAMPS)/compact_floorplan.sum $(GLOBAL_INPUTS))
+
+$(STAMPS)/compact_place.sum: $(STAMPS)/compact_global.done FORCE
+	$(call hash_inputs,$(STAMPS)/compact_global.sum)
+
+$(STAMPS)/compact_cts.sum: $(STAMPS)/compact_place.done FORCE
+	$(call hash_inputs,$(STAMPS)/compact_place.sum $(COMPACT_CTS_INPUTS))
+
+$(STAMPS)/compact_route.sum: $(STAMPS)/compact_cts.done FORCE
+	$(call hash_inputs,$(STAMPS)/compact_cts.sum $(ROUTE_INPUTS))
+
+$(STAMPS)/compact_eco.sum: $(STAMPS)/compact_route.done FORCE
+	$(call hash_inputs,$(STAMPS)/compact_route.sum $(COMPACT_ECO_INPUTS))
+
+$(STAMPS)/compact_gds.sum: $(STAMPS)/compact_eco.done FORCE
+	$(call hash_inputs,$(STAMPS)/compact_eco.sum $(COMPACT_REPORT_INPUTS))
+
+# The synthesized netlist is release 1.0's, the same bytes; only its constraints are the derivative's.
+$(STAMPS)/compact_synth.done: $(STAMPS)/compact_synth.sum
+	rm -rf $(COMPACT_RESULTS)
+	mkdir -p $(COMPACT_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/clock_period.txt $(RESULTS)/mem.json $(COMPACT_RESULTS)/
+	cp flow/compact/repair.sdc $(COMPACT_RESULTS)/1_2_yosys.sdc
+	$(ORFS_COMPACT) do-1_synth
+	touch $@
+
+$(STAMPS)/compact_floorplan.done: $(STAMPS)/compact_floorplan.sum
+	$(ORFS_COMPACT) do-floorplan
+	touch $@
+
+$(STAMPS)/compact_global.done: $(STAMPS)/compact_global.sum
+	$(ORFS_COMPACT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/compact_place.done: $(STAMPS)/compact_place.sum
+	$(ORFS_COMPACT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_COMPACT) do-3_6_place_repair_timing
+	cp $(COMPACT_RESULTS)/3_6_place_repair_timing.odb $(COMPACT_PLACED_ODB)
+	touch $@
+
+$(STAMPS)/compact_cts.done: $(STAMPS)/compact_cts.sum
+	$(ORFS_COMPACT) do-4_1_cts do-4_cts
+	touch $@
+
+$(STAMPS)/compact_route.done: $(STAMPS)/compact_route.sum
+	$(ORFS_COMPACT) do-5_1_grt
+	$(ORFS_COMPACT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(COMPACT_RESULTS)/5_route.odb $(COMPACT_RESULTS)/5_4_routed.odb
+	touch $@
+
+# The last fix on the routed database: flavour swaps in both modes, each read with its own files
+$(STAMPS)/compact_eco.done: $(STAMPS)/compact_eco.sum
+	$(ORFS_COMPACT) run RUN_SCRIPT=$(CURDIR)/flow/eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
+	$(ORFS_COMPACT) run RUN_SCRIPT=$(CURDIR)/flow/compact/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+# Final database, SPEF, netlist and GDS. The stock final report reads the SPEF once for both corners, so
+# its timing is left out, and the flow's own report reads each corner's parasitics in a session of its own.
+$(STAMPS)/compact_gds.done: $(STAMPS)/compact_gds.sum
+	$(ORFS_COMPACT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS_COMPACT) do-6_report SKIP_REPORT_METRICS=1
+	$(ORFS_COMPACT) do-gds
+	for corner in SS FF; do \
+		log=$(WORK)/logs/asap7/ercolano/compact/6_report_$$corner.log; \
+		REPORT_CORNER=$$corner REPORT_ODB=$(COMPACT_FINAL_ODB) REPORT_SPEF=$(COMPACT_RESULTS)/6_final.spef \
+			FLOW_HOME=$(FLOW_HOME) ERCOLANO_ROOT=$(CURDIR) openroad -exit -no_init -threads $(VIEWS_THREADS) \
+			flow/compact/report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep '^Report ' $$log; \
+	done
+	touch $@
+
+# Views of the compact derivative in build/views-compact/, in both modes as for release 1.1
+VIEWS_COMPACT := $(CURDIR)/build/views-compact
+
+$(STAMPS)/views_compact.sum: $(STAMPS)/compact_gds.done FORCE
+	$(call hash_inputs,$(addprefix $(COMPACT_RESULTS)/6_final.,odb spef gds) $(VIEWS_ECO1_INPUTS))
+
+$(STAMPS)/views_compact.done: $(STAMPS)/views_compact.sum
+	$(call views_both_modes,$(VIEWS_COMPACT),$(COMPACT_RESULTS))
+	touch $@
+
+.PHONY: compact-views signoff-compact
+compact-views: $(STAMPS)/views_compact.done
+
+# The compact derivative from a clean checkout to its views, its sign-off, its own checks and its floorplan
+# check. Each part runs even when one before it failed.
+COMPACT_CHECKS := CHECKS_RESULTS=build/flow/results/asap7/ercolano/compact CHECK_VIEWS=build/views-compact \
+	CHECKS_WORK=build/checks-compact VIEW_MODES="func shift" FLAT_SHIFT_SDC="eco1_shift.sdc ercolano.sdc eco1_scan_en.sdc"
+signoff-compact:
+	@status=0; \
+	$(MAKE) --no-print-directory compact-gds compact-views || status=1; \
+	signoff run signoff/ercolano_compact.toml --out build/signoff-compact || status=1; \
+	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_VARIANT=compact CHECK_ODB=$(COMPACT_FINAL_ODB) || status=1; \
+	exit $$status
+
+# Floorplan trials are judged at global route: this runs it on the built tree without a stamp, and its
+# database stays beside the others (5_1_grt.odb) for the congestion map and the paths.
+.PHONY: compact-grt
+compact-grt: $(STAMPS)/compact_cts.done
+	$(ORFS_COMPACT) do-5_1_grt
+
+.PHONY: compact-synth compact-floorplan compact-global compact-place compact-cts compact-route compact-eco compact-gds
+compact-synth: $(STAMPS)/compact_synth.done
+compact-floorplan: $(STAMPS)/compact_floorplan.done
+compact-global: $(STAMPS)/compact_global.done
+compact-place: $(STAMPS)/compact_place.done
+compact-cts: $(STAMPS)/compact_cts.done
+compact-route: $(STAMPS)/compact_route.done
+compact-eco: $(STAMPS)/compact_eco.done
+compact-gds: $(STAMPS)/compact_gds.done
 
 # What CI runs: the flow through global placement, then the constraint, macro and supply checks
 ci-place: global
@@ -234,9 +377,32 @@ picture-eco1: eco1
 	PICTURE_ODB=$(ECO1_RESULTS)/6_final.odb PICTURE_PNG=runs/routed-eco1.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl
 
+# CHECK_VARIANT=compact checks a database of the compact derivative against its own table.
 CHECK_ODB ?= $(PLACED_ODB)
+CHECK_VARIANT ?= base
+CHECK_ORFS = $(if $(filter compact,$(CHECK_VARIANT)),$(ORFS_COMPACT),$(ORFS))
 check-floorplan:
-	CHECK_ODB=$(CHECK_ODB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	CHECK_VARIANT=$(CHECK_VARIANT) CHECK_ODB=$(CHECK_ODB) $(CHECK_ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# The compact floorplan check must fail on an outline one row taller and on a macro without supply.
+BAD_OUT := $(CURDIR)/build/floorplan-bad
+check-floorplan-bad: $(STAMPS)/compact_floorplan.done
+	@status=0; \
+	for kind in taller unsupplied; do \
+		log=$(BAD_OUT)/$$kind.log; mkdir -p $(BAD_OUT); \
+		BAD_KIND=$$kind BAD_OUT=$(BAD_OUT) $(ORFS_COMPACT) run RUN_SCRIPT=$(CURDIR)/tests/cases/compact_bad_floorplans.tcl \
+			RUN_LOG_NAME_STEM=floorplan_bad_$$kind > $$log.make 2>&1 || { tail -5 $$log.make; status=1; continue; }; \
+		$(MAKE) --no-print-directory check-floorplan CHECK_VARIANT=compact CHECK_ODB=$(BAD_OUT)/$$kind.odb > $$log 2>&1; \
+		if [ $$kind = taller ]; then expected="FAIL compact outline"; else expected="FAIL u_density VDD rails"; fi; \
+		if grep -q "^$$expected" $$log && grep -q "floorplan check failed" $$log; then \
+			echo "PASS the floorplan check fails on the $$kind outline: $$(grep -c '^FAIL' $$log) failures, among them:"; \
+			grep "^$$expected" $$log | sed 's/^/  /'; \
+		else \
+			echo "FAIL the floorplan check did not fail on the $$kind outline as expected ('$$expected'), see $$log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 cases:
 	python3 model/gen_cases.py
@@ -252,12 +418,43 @@ model:
 formal-emitter:
 	bash tests/formal/run.sh
 
-# Each part runs even when one before it failed, and the last line counts them.
+# What CI runs for the compact derivative: its placement through global placement, the constraint, macro and
+# supply checks, sign-off's early checks, its floorplan check, and that check on its two bad inputs
+ci-place-compact: compact-global
+	CHECK_ODB=$(COMPACT_GLOBAL_ODB) CHECK_MODE=func $(ORFS_COMPACT) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl \
+		RUN_LOG_NAME_STEM=check_place_func
+	CHECK_ODB=$(COMPACT_GLOBAL_ODB) CHECK_MODE=shift $(ORFS_COMPACT) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl \
+		RUN_LOG_NAME_STEM=check_place_shift
+
+early-compact:
+	signoff run signoff/ercolano_compact.toml --early $(COMPACT_GLOBAL_ODB) --out build/signoff-early-compact
+
+# Each part runs even when one before it failed, and the last line counts them. The bench, the proof and
+# synthesis come first; then release 1.0's placement and the compact one run side by side, seven threads
+# each, their output kept apart and shown after both have ended.
+CI_FIRST := bench formal-emitter synth
+CI_BASE := ci-place "early EARLY_ODB=$(GLOBAL_ODB)" "check-floorplan CHECK_ODB=$(GLOBAL_ODB)"
+CI_COMPACT := ci-place-compact early-compact "check-floorplan CHECK_VARIANT=compact CHECK_ODB=$(COMPACT_GLOBAL_ODB)" \
+	check-floorplan-bad
 ci:
-	@passed=0; failed=0; \
-	for step in bench formal-emitter ci-place "early EARLY_ODB=$(GLOBAL_ODB)" "check-floorplan CHECK_ODB=$(GLOBAL_ODB)"; do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "ci: make $$step failed"; fi; \
+	@mkdir -p build/ci; rm -f build/ci/*; \
+	steps() { \
+		list=$$1; shift; passed=0; failed=0; \
+		for step in "$$@"; do \
+			if $(MAKE) --no-print-directory $$step THREADS=7; then passed=$$((passed + 1)); \
+			else failed=$$((failed + 1)); echo "ci: make $$step failed"; fi; \
+		done; \
+		echo "$$passed $$failed" > build/ci/$$list.count; \
+	}; \
+	steps first $(CI_FIRST); \
+	steps base $(CI_BASE) > build/ci/base.log 2>&1 & \
+	steps compact $(CI_COMPACT) > build/ci/compact.log 2>&1 & \
+	wait; \
+	for list in base compact; do echo "===== ci: $$list placement"; cat build/ci/$$list.log; done; \
+	passed=0; failed=0; \
+	for list in first base compact; do \
+		if [ -f build/ci/$$list.count ]; then read p f < build/ci/$$list.count; else p=0; f=1; echo "ci: no count from $$list"; fi; \
+		passed=$$((passed + p)); failed=$$((failed + f)); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

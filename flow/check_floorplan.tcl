@@ -1,4 +1,5 @@
-# Floorplan and scan targets on a placed database (CHECK_ODB) or DEF (CHECK_DEF)
+# Floorplan and scan targets on a placed database (CHECK_ODB) or DEF (CHECK_DEF), for release 1.0's floorplan
+# or, with CHECK_VARIANT=compact, for the compact derivative's
 
 if {[info exists ::env(CHECK_DEF)]} {
   read_lef $::env(TECH_LEF)
@@ -16,6 +17,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures 0
+set variant [expr {[info exists ::env(CHECK_VARIANT)] ? $::env(CHECK_VARIANT) : "base"}]
+if {$variant ni {base compact}} { error "CHECK_VARIANT is '$variant', not base or compact" }
 
 proc result {ok message} {
   global failures
@@ -41,10 +44,10 @@ proc macro_in {wrapper} {
   return ""
 }
 
-puts "Checking $checked"
+puts "Checking $checked against the $variant floorplan"
 
 # Utilization at the floorplan: synthesized cells with their scan twins, and macros, over the core,
-# 56% within half a point
+# 56% within half a point (the compact derivative: 65%)
 set synthesized [odb::dbDatabase_create]
 odb::read_db $synthesized $::env(RESULTS_DIR)/1_synth.odb
 set area 0.0
@@ -57,7 +60,9 @@ foreach inst [[[$synthesized getChip] getBlock] getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $area / $core_area}]
-result [expr {abs($utilization - 56.0) <= 0.5}] [format "utilization at the floorplan %.2f%% (56%% within 0.5)" $utilization]
+set planned_utilization [expr {$variant eq "compact" ? 65.0 : 56.0}]
+result [expr {abs($utilization - $planned_utilization) <= 0.5}] \
+  [format "utilization at the floorplan %.2f%% (%.0f%% within 0.5)" $utilization $planned_utilization]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -75,6 +80,18 @@ result [expr {abs([$core dy] - 1.6 * [$core dx]) <= $row_height}] \
   [format "core %s x %s um, height/width %.4f (1.6 within one row)" [microns [$core dx]] [microns [$core dy]] $aspect]
 result [expr {[$core dx] % $site_width == 0 && [$core dy] % $row_height == 0}] "core on the site grid"
 
+# The compact outline is held exactly: half a point of utilization spans outlines that fail the goal on die
+# area, where one row or two sites more already do (the specification, section Compact derivative).
+if {$variant eq "compact"} {
+  set planned [list 1908 611 0.540 0.540 104.112 166.050]
+  set found [list [expr {[$core dx] / $site_width}] [expr {[$core dy] / $row_height}] [microns [$core xMin]] \
+    [microns [$core yMin]] [microns [$die dx]] [microns [$die dy]]]
+  result [expr {$found eq $planned && [$die xMin] == 0 && [$die yMin] == 0}] \
+    "compact outline: core of [lindex $found 0] sites by [lindex $found 1] rows from ([lindex $found 2], [lindex $found 3]),\
+ die [lindex $found 4] x [lindex $found 5] um (planned 1908 by 611 from (0.540, 0.540), die 104.112 x 166.050)"
+  puts [format "NOTE die area %.1f um2 (goal at most 17,300)" [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+}
+
 # Macros: position and orientation as the floorplan table, with the signal pins facing the logic
 set halo [expr {round(4.0 * $dbu)}]
 # Macros sit up to one M4 track above the row grid, so that their pins are on tracks.
@@ -86,6 +103,13 @@ set macros [dict create \
   u_dose0 {west top MY east} u_dose1 {east top R0 west} \
   u_shot0 {west below_dose0 MY east} u_shot1 {east below_dose1 R0 west} \
   u_density {west bottom MY east} u_tag0 {centre south R0 west} u_tag1 {centre south MY east}]
+# The compact derivative's table gives each macro's lower-left corner (um), as flow/compact/macros.tcl
+# derives it from its channel widths.
+set compact_macros [dict create \
+  u_dose0 {0.540 81.312 MY east} u_dose1 {86.832 81.312 R0 west} \
+  u_shot0 {0.540 38.640 MY east} u_shot1 {86.832 38.640 R0 west} \
+  u_density {28.296 0.576 MY east} u_tag0 {43.686 46.752 R0 west} u_tag1 {52.056 46.752 MY east}]
+if {$variant eq "compact"} { set macros $compact_macros }
 set boxes [dict create]
 dict for {wrapper plan} $macros {
   set inst [macro_in $wrapper]
@@ -97,22 +121,28 @@ dict for {wrapper plan} $macros {
 }
 dict for {wrapper plan} $macros {
   if {![dict exists $boxes $wrapper]} continue
-  lassign $plan side height orient facing
   set inst [macro_in $wrapper]
   set box [dict get $boxes $wrapper]
-  switch $side {
-    west   { set ok [expr {[$box xMin] == [$core xMin]}] }
-    east   { set ok [expr {[$core xMax] - [$box xMax] < $site_width}] }
-    centre { set ok [expr {abs(($wrapper eq "u_tag0" ? [$box xMax] : [$box xMin]) - $centre_x) <= $site_width}] }
+  if {$variant eq "compact"} {
+    lassign $plan x y orient facing
+    result [expr {[microns [$box xMin]] == $x && [microns [$box yMin]] == $y}] \
+      "$wrapper at [microns [$box xMin]] [microns [$box yMin]] (planned $x $y)"
+  } else {
+    lassign $plan side height orient facing
+    switch $side {
+      west   { set ok [expr {[$box xMin] == [$core xMin]}] }
+      east   { set ok [expr {[$core xMax] - [$box xMax] < $site_width}] }
+      centre { set ok [expr {abs(($wrapper eq "u_tag0" ? [$box xMax] : [$box xMin]) - $centre_x) <= $site_width}] }
+    }
+    switch $height {
+      top         { set ok [expr {$ok && [$core yMax] - [$box yMax] < $row_height}] }
+      bottom      { set ok [expr {$ok && [$box yMin] - [$core yMin] < $track_pitch}] }
+      below_dose0 { set ok [expr {$ok && [dict exists $boxes u_dose0] && [[dict get $boxes u_dose0] yMin] - [$box yMax] <= 3 * $row_height}] }
+      below_dose1 { set ok [expr {$ok && [dict exists $boxes u_dose1] && [[dict get $boxes u_dose1] yMin] - [$box yMax] <= 3 * $row_height}] }
+      south       { set ok [expr {$ok && ([$box yMin] + [$box yMax]) / 2 < ([$core yMin] + [$core yMax]) / 2}] }
+    }
+    result $ok "$wrapper at [microns [$box xMin]] [microns [$box yMin]]: $side edge, $height"
   }
-  switch $height {
-    top         { set ok [expr {$ok && [$core yMax] - [$box yMax] < $row_height}] }
-    bottom      { set ok [expr {$ok && [$box yMin] - [$core yMin] < $track_pitch}] }
-    below_dose0 { set ok [expr {$ok && [dict exists $boxes u_dose0] && [[dict get $boxes u_dose0] yMin] - [$box yMax] <= 3 * $row_height}] }
-    below_dose1 { set ok [expr {$ok && [dict exists $boxes u_dose1] && [[dict get $boxes u_dose1] yMin] - [$box yMax] <= 3 * $row_height}] }
-    south       { set ok [expr {$ok && ([$box yMin] + [$box yMax]) / 2 < ([$core yMin] + [$core yMax]) / 2}] }
-  }
-  result $ok "$wrapper at [microns [$box xMin]] [microns [$box yMin]]: $side edge, $height"
   result [expr {[$inst getOrient] eq $orient && [$inst getPlacementStatus] eq "FIRM"}] \
     "$wrapper orientation [$inst getOrient] and status [$inst getPlacementStatus] (planned $orient, fixed)"
 
@@ -162,7 +192,8 @@ if {$off_rows} {
   result [expr {$cells_inside == 0}] "no standard cell on a macro ($cells_inside found)"
 }
 
-# Pins: each interface on its edge, the chain between u_density and u_shot0 at equal heights on both sides
+# Pins: each interface on its edge, the chain between u_density and u_shot0 (compact: below u_shot0's
+# keep-out) at equal heights on both sides, and in the compact floorplan no south pin under u_density
 proc pin_side {name} {
   global block die
   set bterm [$block findBTerm $name]
@@ -185,6 +216,7 @@ proc pin_centre {name axis} {
 }
 
 set wrong {}
+set under_density {}
 set top_layer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set too_high {}
 foreach bterm [$block getBTerms] {
@@ -206,6 +238,11 @@ foreach bterm [$block getBTerms] {
     lappend wrong "$name ($side)"
     continue
   }
+  if {$variant eq "compact" && $side eq "south" && [dict exists $boxes u_density]} {
+    set box [dict get $boxes u_density]
+    set x [pin_centre $name x]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo} { lappend under_density $name }
+  }
   if {[regexp {^shot_(tdata|tkeep)\[([0-9]+)\]$} $name -> field bit]} {
     set half_bits [expr {$field eq "tdata" ? 96 : 12}]
     set west_half [expr {[pin_centre $name x] < $centre_x}]
@@ -213,6 +250,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {![llength $wrong]}] "every port on its edge [lrange $wrong 0 9]"
+if {$variant eq "compact"} {
+  result [expr {![llength $under_density]}] "no south pin under u_density or its keep-out [lrange $under_density 0 9]"
+}
 result [expr {![llength $too_high]}] "no pin above $::env(MAX_ROUTING_LAYER) [lrange $too_high 0 9]"
 
 set offsets_differ {}
@@ -223,12 +263,58 @@ for {set bit 0} {$bit < 71} {incr bit} {
   if {[pin_side "chain_in\[$bit\]"] ne "west" || [pin_side "chain_out\[$bit\]"] ne "east"} continue
   set height [pin_centre "chain_in\[$bit\]" y]
   if {$height != [pin_centre "chain_out\[$bit\]" y]} { lappend offsets_differ $bit }
-  if {$density_box ne "" && $shot0_box ne "" && ($height < [$density_box yMax] || $height > [$shot0_box yMin])} {
+  if {$variant eq "compact"} {
+    if {$shot0_box ne "" && ($height < [$core yMin] || $height > [$shot0_box yMin] - $halo)} { lappend outside_band $bit }
+  } elseif {$density_box ne "" && $shot0_box ne "" && ($height < [$density_box yMax] || $height > [$shot0_box yMin])} {
     lappend outside_band $bit
   }
 }
 result [expr {![llength $offsets_differ]}] "chain_in and chain_out at identical offsets [lrange $offsets_differ 0 9]"
-result [expr {![llength $outside_band]}] "chain pins between u_density and u_shot0 [lrange $outside_band 0 9]"
+set band [expr {$variant eq "compact" ? "below u_shot0's keep-out" : "between u_density and u_shot0"}]
+result [expr {![llength $outside_band]}] "chain pins $band [lrange $outside_band 0 9]"
+
+# Supply: every macro's VDD and VSS pins reached by the grid through vias. A macro whose rails run parallel
+# to the straps above them (a turned u_density under the narrow-SRAM grid) has no via down to them.
+set vias_on [dict create]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    result 0 "supply net $net_name exists"
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} continue
+        set bottom [[$via getBottomLayer] getName]
+      } else {
+        set bottom [[$via getBottomLayer] getName]
+      }
+      if {$bottom ne "M4"} continue
+      dict for {wrapper box} $boxes {
+        if {[$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax] && [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax]} {
+          dict incr vias_on "$wrapper $net_name"
+        }
+      }
+    }
+  }
+}
+dict for {wrapper box} $boxes {
+  foreach net_name {VDD VSS} {
+    set count [expr {[dict exists $vias_on "$wrapper $net_name"] ? [dict get $vias_on "$wrapper $net_name"] : 0}]
+    result [expr {$count > 0}] "$wrapper $net_name rails reached by $count M4 to M5 vias"
+  }
+}
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name -floorplanning} message]} {
+    result 0 "supply net $net_name in one piece down to every instance: $message"
+  } else {
+    result 1 "supply net $net_name in one piece down to every instance"
+  }
+}
 
 # Routing layers of the flow
 result [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER) (M7)"

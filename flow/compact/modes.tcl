@@ -1,0 +1,23 @@
+# Modes of the compact derivative, read as sign-off reads them: release 1.0's functional files, and release
+# 1.1's scan shift files, in which scan_en is free and has the scan ports' budget against both clocks.
+# The block's SDC only sets values, so reading a mode again replaces the other mode's clocks and budgets.
+
+proc select_mode {mode} {
+  set flow $::env(ERCOLANO_ROOT)/flow
+  unset -nocomplain ::clk_period ::hclk_period
+  set ::clock_tree_built 1
+  if {$mode eq "func"} {
+    set files [list $flow/func.sdc $flow/ercolano.sdc]
+  } elseif {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set files [list $flow/eco1_shift.sdc $flow/ercolano.sdc $flow/eco1_scan_en.sdc]
+  } else {
+    error "no mode '$mode'"
+  }
+  # The files share their variables ($core, $fabric, $scan_budget), so they are read in one scope.
+  foreach file $files { source $file }
+  set_propagated_clock [all_clocks]
+  # OpenSTA's worst-slack tracker can keep a stale endpoint slack after a cell changes, so arrivals are
+  # recomputed for every mode that is read.
+  sta::arrivals_invalid
+}
