@@ -344,6 +344,15 @@ signoff-compact:
 compact-grt: $(STAMPS)/compact_cts.done
 	$(ORFS_COMPACT) do-5_1_grt
 
+# The figures of a trial at global route (overflow, the tag loop, the chain's crossing) and its congestion
+# map, written to TRIAL_PNG and reduced for runs/
+TRIAL_PNG ?= runs/compact-trial.png
+.PHONY: compact-trial
+compact-trial:
+	TRIAL_PNG=$(CURDIR)/build/trial.png QT_QPA_PLATFORM=offscreen $(ORFS_COMPACT) run \
+		RUN_SCRIPT=$(CURDIR)/flow/compact/trial.tcl RUN_LOG_NAME_STEM=trial | grep -E '^(Trial|Total |M[2-7] )'
+	convert build/trial.png -resize 60% -colors 128 $(TRIAL_PNG)
+
 .PHONY: compact-synth compact-floorplan compact-global compact-place compact-cts compact-route compact-eco compact-gds
 compact-synth: $(STAMPS)/compact_synth.done
 compact-floorplan: $(STAMPS)/compact_floorplan.done

@@ -236,3 +236,69 @@ compared with an in-order model of the cache, and every shot with its dose.
      - every run, stopped by the emitter's assertion that a fill row and a
        read never meet on a dose port, and with that assertion taken out,
        by wrong doses
+
+Findings on the compact derivative
+==================================
+
+The block plan's subsection *Compact derivative* (section *Floorplan*) was
+reviewed against the requirements, the locked limits of ``ercolano_compact``
+and release 1.0's scripts and run records, before any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Nothing built the 6 ps hold margin. Release 1.0's flow repaired
+       against constraints that left ``scan_en`` untimed and ended at
+       +4.5 ps at FF; with ``scan_en`` timed as release 1.1 times it the same
+       database read -2.7 ps in shift. The compact limits ask only for a
+       slack of 0, and flat timing of two copies reads up to 1.7 ps worse.
+     - serious
+     - The flow's constraints add ``scan_en``'s hold budget against both
+       clocks (``flow/compact/repair.sdc``), the tree and global route repair
+       to 15 ps on estimated wires, the last fix reads release 1.1's mode
+       files in both modes and holds 7 ps at SS and FF on extracted wires
+       (``flow/compact/eco.tcl``), and the configuration carries a goal of
+       ``hold_slack_ns`` at least 0.006.
+     - sign-off ``goals`` on the compact database; the flat check of two
+       abutted compact copies (``make signoff-compact``)
+   * - D2
+     - Both first places for ``u_density`` fail: turned by 90 degrees its M4
+       rails run parallel to the narrow-SRAM grid's M5 straps and get no
+       via; upright beside ``u_tag0`` it leaves about 2 um for three pin
+       fronts.
+     - serious
+     - ``u_density`` stands upright on the core bottom, set in from the west
+       edge past ``u_shot0``'s keep-out and a 3 um channel; the tag pair
+       stands above it, and every pin edge has a stated channel (block plan,
+       *Compact derivative*, *Macros*).
+     - ``make check-floorplan CHECK_VARIANT=compact`` with the derivative's
+       macro table and a supply check, seen to fail on a turned
+       ``u_density`` (``make check-floorplan-bad``); the placement supply
+       check in CI; the trials at global route (``runs/compact-floorplan.rst``)
+   * - D3
+     - The block may take the whole 3% IR allowance and leave the chip grid
+       less than release 1.0 did.
+     - serious
+     - The configuration holds the block to 2% with a goal on sign-off's
+       ``ir_drop_pct`` (sign-off refuses a second ``[limits]`` value for a
+       key that the locked limits set), and the integration notes give the
+       chip grid 1%.
+     - sign-off ``ir`` and ``goals`` on the compact database
+   * - D4
+     - The outline goal leaves no room: one row or two sites more fail it,
+       and a 65% check with half a point of tolerance passes such outlines.
+     - minor
+     - The outline is fixed at 1,908 sites by 611 rows in
+       ``flow/compact/floorplan.tcl``; trials move macros, pins and channels
+       only.
+     - the compact floorplan check holds the exact sites, rows, origin and
+       die, seen to fail on an outline one row taller
+       (``make check-floorplan-bad``); sign-off ``goals`` on
+       ``die_area_um2``

@@ -1071,6 +1071,204 @@ M7 vias are placed at a cut pitch of 0.08 um, because the cut arrays that
 the grid generator makes by default stand 34 nm apart and the DRC deck wants
 45 nm.
 
+Compact derivative
+------------------
+
+The compact derivative, level ``ercolano_compact``, is the same frozen RTL
+and the same synthesized netlist in a smaller outline, at 65% starting
+utilization instead of 56%. Function, ports, port budgets, clocks, modes,
+scan chains and every target of this plan stay as they are; the figures of
+this subsection are the ones that change. The flow variant is ``compact``
+(``flow/compact/``), and ``make check-floorplan CHECK_VARIANT=compact``
+holds the numbers below.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - standard cells and macros
+     - as for release 1.0, flops as ``SDFH``
+     - 6,005.7 + 5,032.7 um²
+   * - core
+     - 65% starting utilization, 1.6 times as tall as wide: 1,908 sites by
+       611 rows
+     - 103.032 x 164.970 um (64.94%)
+   * - die
+     - core plus 0.540 um on every side
+     - 104.112 x 166.050 um, 17,287.8 um²
+
+The outline is fixed, not derived. The sign-off goal on die area is
+17,300 um², and one row more (17,317 um²) or two sites more (17,306 um²)
+already fail it, while half a point of utilization spans outlines on both
+sides of it. The floorplan check therefore holds the exact numbers of sites,
+rows, core origin and die, and is seen to fail on an outline one row taller.
+
+Macros
+~~~~~~
+
+Release 1.0's west column does not fit: the dose bank (84 um), the two-row
+gap, the shot bank (42 um) and the density window (42 um) need 168.5 um of a
+165 um core, before the chain pins. The dose and shot banks keep their corners
+and edges. ``u_density`` leaves the west edge and stands upright on the core
+bottom in the south-west quarter, pins east to the context unit. Upright, its
+M4 rails cross the narrow-SRAM grid's M5 straps as in release 1.0, so the
+grid needs no change; turned by 90 degrees, the rails would run parallel to
+those straps and get no via (the floorplan check fails on that case). Every
+macro keeps its 4 um keep-out, and every pin edge has a channel of rows in
+front of it for its hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place (um)
+     - Orientation
+     - Pins face
+   * - ``u_dose0``
+     - 0.540, 81.312
+     - ``MY``
+     - east
+   * - ``u_dose1``
+     - 86.832, 81.312
+     - ``R0``
+     - west
+   * - ``u_shot0``
+     - 0.540, 38.640
+     - ``MY``
+     - east
+   * - ``u_shot1``
+     - 86.832, 38.640
+     - ``R0``
+     - west
+   * - ``u_density``
+     - 28.296, 0.576
+     - ``MY``
+     - east
+   * - ``u_tag0``
+     - 43.686, 46.752
+     - ``R0``
+     - west
+   * - ``u_tag1``
+     - 52.056, 46.752
+     - ``MY``
+     - east
+
+The x budget of the south-west quarter, from the core's west edge. The
+channel widths are rows between two keep-outs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - Width (um)
+     - Use
+   * - 0.540 to 17.260
+     - 16.72
+     - ``u_shot0`` (above y = 38.640); below it, the chain band
+   * - 17.260 to 21.260
+     - 4.00
+     - ``u_shot0``'s keep-out, in front of its pin edge
+   * - 21.260 to 24.296
+     - 3.04
+     - channel for ``u_shot0``'s hold buffers in the rows that it shares
+       with ``u_density`` (y = 38.640 to 42.576); 3 um rounded up to a site
+   * - 24.296 to 28.296
+     - 4.00
+     - ``u_density``'s keep-out on its back edge
+   * - 28.296 to 36.656
+     - 8.36
+     - ``u_density``
+   * - 36.656 to 40.656
+     - 4.00
+     - ``u_density``'s keep-out, in front of its pin edge
+   * - 40.656 to 82.832
+     - 42.18
+     - channel in front of ``u_density``'s pins, up to ``u_shot1``'s
+       keep-out in the rows that both share; open to the core's east edge
+       below y = 38.640
+
+The y budget of the west edge, from the core bottom: the chain band from
+0.540 to 38.640 um (38.10 um, below ``u_shot0``), ``u_shot0`` to 80.640, the
+two-row gap (0.672 um after rounding onto the M4 tracks), ``u_dose0`` from
+81.312 to 165.312, and 0.198 um to the core top. ``u_density`` takes y =
+0.576 to 42.576 (one M4 track above the core bottom, as every macro sits on
+the tracks), so it shares 3.9 um of rows with ``u_shot0``.
+
+The tag pair stands back to back on the core's centre line with its bottom
+one keep-out above ``u_density``'s top, so the two never share rows and
+``u_density``'s pin channel stays open. Each tag file's pin edge faces a
+channel of 18.4 um: ``u_tag0`` to ``u_shot0``'s keep-out (x = 21.260 to
+39.686), ``u_tag1`` to ``u_shot1``'s (x = 64.416 to 82.832). The dose banks'
+pin edges face the north band between them, 61.6 um of rows after the
+keep-outs.
+
+Chain band and pins
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span (um)
+     - Spacing
+   * - west
+     - ``chain_in``
+     - M4
+     - y = 0.780 to 34.380, below ``u_shot0``'s keep-out
+     - 10 tracks, 0.480 um
+   * - east
+     - ``chain_out``
+     - M4
+     - the heights of ``chain_in``
+     - 10 tracks, 0.480 um
+   * - north
+     - ``shot_*``
+     - M5
+     - x = 21.3 to 82.8, shot 0 west of x = 49.1, shot 1 east of 55.1
+     - 5 tracks, 0.240 um
+   * - south, west
+     - ``ref_*``
+     - M5
+     - x = 5.1 to 23.7, west of ``u_density``'s keep-out
+     - 3 tracks, 0.144 um
+   * - south, centre
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - M5
+     - x = 46.1 to 58.1
+     - 0.576 um
+   * - south, east
+     - ``hclk``, ``hresetn``, ``ahb_*``
+     - M5
+     - x = 60.0 to 97.6
+     - 9 tracks, 0.432 um
+
+No south pin stands under ``u_density`` or its keep-out. The chain crosses
+on M6 as in release 1.0; its band is four times as tall as release 1.0's,
+and the pins stand ten M4 tracks apart instead of two.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.0's layers, pitches and macro grids
+(``flow/pdn.tcl``). In the compact core the M7 straps, the block's supply
+pins, lie at x = 3.564 + 10.8 k um for VDD and 2.540 + 10.8 k um for VSS,
+ten of each. The chip's M8 straps are taken as in release 1.0, a VDD and VSS
+pair every 21.6 um, VDD at y = 5.4 + 21.6 k and VSS at y = 16.2 + 21.6 k;
+in the 166.05 um die that gives eight VDD rows and seven VSS rows, so static
+IR drop is fed at 80 VDD and 70 VSS crossings. Drops of the chip grid and
+the block add, and the same 52 mW at SS now flows through 14% less area, so
+the block keeps at most 2% of the 3% limit (a sign-off goal of the
+derivative) and the integration notes give the chip grid 1%.
+
+
 Clock tree
 ==========
 

@@ -28,3 +28,5 @@ eco1-full,eco1-hold.rst,ECO to GDS and views,+24.2,0,+7.3,0,0,46003,6439,18.9,EC
 release-11,eco1-hold.rst,sign-off of 1.0 and the ECO (make signoff; no stage rebuilt),+24.2,0,+7.3,0,0,46003,6439,18.9,make signoff at dc63841 from a clean clone on the built stages; 1.0 SIGNOFF PASS 30 passed and own checks 8 of 8; ECO SIGNOFF PASS 31 passed and own checks 8 of 8 (flat hold +6.6 ps inside a copy at FF); 69 min
 eco1-make,rebuild.rst,ECO rebuilt by make to GDS; views and sign-off,+24.2,0,+7.3,0,0,46003,6439,18.9,make signoff at 4a9454f from a clean clone holding only 1.0's built stages; the ECO's whole recipe under make; 6_final.odb the same bytes as eco1-full's; 1.0 SIGNOFF PASS 29 passed and ECO SIGNOFF PASS 30 passed (lock N/A; record passing); own checks 8 of 8 each; 3 h 18 min; exit 0
 fresh-1,rebuild.rst,1.0 and the ECO from nothing to GDS and sign-off,+24.2,0,+7.3,0,0,46003,6439,18.9,make signoff at 4a9454f from an empty build folder; 1.0 to GDS in 2 h 38 min; 6_final.odb the same bytes as the one signed off in release-11; SIGNOFF PASS 29 passed (lock N/A; record passing); own checks 8 of 8; the ECO's 6_final.odb the same bytes as eco1-full's; ECO SIGNOFF PASS 30 passed (record and goals passing) 5 h 46 min after the start; the ECO's own checks had not ended when recorded
+compact-trial-a,compact-floorplan.rst,compact floorplan A to global route,-0.1,-0.1,+13.8,0,,,,,tag pair on the centre line above u_density and ref_* west of it; tag loop +78.8 ps at SS; usage 23.6%; chosen
+compact-trial-b,compact-floorplan.rst,compact floorplan B to global route,+2.5,0,+8.7,0,,,,,tag pair a quarter up and east of u_density's channel and ref_* east of it; tag loop +23.5 ps at SS; usage 23.8%

@@ -22,25 +22,20 @@ set tag_loop [find_timing_paths -path_delay max -corner slow \
 puts [format "Trial: tag loop u_lookup/decide_key to u_lookup/lru, setup %.1f ps at SS" [get_property $tag_loop slack]]
 report_checks -path_delay max -corner slow -from [register_pins {u_lookup/decide_key*} CLK] \
   -to [get_cells -quiet {u_lookup/lru*}] -format full -digits 1
-# The chain's crossing: the west chain registers (u_chain/chain_west) to the east ones (u_chain/chain_east),
+# The chain's crossing: the west chain registers (u_chain/chain_west) to the east ones (named u_chain/chain_out),
 # and the ports on either side
 foreach {label from to} [list \
     "chain_in to u_chain/chain_west" [get_ports chain_in*] [get_cells -quiet {u_chain/chain_west*}] \
-    "u_chain/chain_west to u_chain/chain_east" [register_pins {u_chain/chain_west*} CLK] [get_cells -quiet {u_chain/chain_east*}] \
-    "u_chain/chain_east to chain_out" [register_pins {u_chain/chain_east*} CLK] [get_ports chain_out*]] {
+    "u_chain/chain_west to the east chain registers" [get_cells -quiet {u_chain/chain_west*}] [get_cells -quiet {u_chain/chain_out*}] \
+    "the east chain registers to chain_out" [get_cells -quiet {u_chain/chain_out*}] [get_ports chain_out*]] {
   set path [find_timing_paths -path_delay max -corner slow -from $from -to $to]
+  if {![llength $path]} {
+    puts "Trial: $label, no path found"
+    continue
+  }
   puts [format "Trial: %s, setup %.1f ps at SS" $label [get_property $path slack]]
 }
 
-# Picture: the placement with the routing congestion map over it
-if {[ord::openroad_gui_compiled]} {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
-  gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  gui::set_heatmap Routing ShowLegend 1
-  gui::fit
-  save_image -resolution 0.2 [file normalize $::env(TRIAL_PNG)]
-}
+# Picture: the routing congestion map over the block, supply nets hidden
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list "Heat Maps/Routing Congestion" true] [file normalize $::env(TRIAL_PNG)]
