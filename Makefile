@@ -353,6 +353,15 @@ compact-trial:
 		RUN_SCRIPT=$(CURDIR)/flow/compact/trial.tcl RUN_LOG_NAME_STEM=trial | grep -E '^(Trial|Total |M[2-7] )'
 	convert build/trial.png -resize 60% -colors 128 $(TRIAL_PNG)
 
+# Hold of the final database by class of path, both modes, at SS and FF, for the run record
+.PHONY: compact-hold-classes
+compact-hold-classes:
+	@for corner in SS FF; do \
+		REPORT_CORNER=$$corner REPORT_ODB=$(COMPACT_FINAL_ODB) REPORT_SPEF=$(COMPACT_RESULTS)/6_final.spef \
+			FLOW_HOME=$(FLOW_HOME) ERCOLANO_ROOT=$(CURDIR) openroad -exit -no_init -threads $(VIEWS_THREADS) \
+			flow/compact/hold_classes.tcl 2>&1 | grep '^Hold ' || exit 1; \
+	done
+
 .PHONY: compact-synth compact-floorplan compact-global compact-place compact-cts compact-route compact-eco compact-gds
 compact-synth: $(STAMPS)/compact_synth.done
 compact-floorplan: $(STAMPS)/compact_floorplan.done
@@ -490,6 +499,14 @@ signoff:
 
 # The project's own checks beside sign-off: scan shift, reset, clock tree, SLVT share, views
 -include signoff/checks/checks.mk
+
+# Every file that a stage of release 1.0 or 1.1 hashes into its stamp. Where none of them differs from the
+# commit that built a release, make rebuilds that release's stages to the same inputs, for example:
+#   git diff --stat 4a9454f -- $$(make -s release-inputs)
+.PHONY: release-inputs
+release-inputs:
+	@echo $(sort design.json $(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(GLOBAL_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS) \
+		$(ECO_INPUTS) $(VIEWS_INPUTS) $(ECO1_INPUTS) $(VIEWS_ECO1_INPUTS))
 
 clean-flow:
 	rm -rf $(WORK)
