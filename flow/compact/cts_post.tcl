@@ -12,6 +12,144 @@
 foreach clock {clk hclk} {
   unset_input_delay -clock [get_clocks $clock] [get_ports scan_en]
 }
+
+# East chain registers on a branch of their own
+# The tree builder hangs the leaves of the east chain registers (south-east corner, x = 93 um) on level-5
+# buffers some 70 um north of them, and the long wires left those registers up to 35.5 ps after the west
+# ones at SS in run compact-1, where the specification allows 30 (and +31 ps after the clock's mean, where
+# it allows 30). Their leaves move to one new buffer in the middle of the band, fed from the net above
+# their level-5 buffers, so the branch keeps its depth and loses the long wires.
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc chain_registers {side} {
+  set pattern [expr {$side eq "east" ? "u_chain/chain_out*" : "u_chain/chain_west*"}]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 71} { error "expected 71 $side chain registers, found [llength $found]" }
+  return $found
+}
+
+# Mean latency of a side's chain registers at the slow corner on estimated wires, in ps
+proc chain_latency {side} {
+  estimate_parasitics -placement
+  sta::arrivals_invalid
+  worst_slack -max
+  set total 0.0
+  set count 0
+  foreach inst [chain_registers $side] {
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    set found {}
+    foreach edge {min max} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $edge]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} { lappend found [$path arrival] }
+      }
+      $paths finish
+    }
+    if {![llength $found]} continue
+    set total [expr {$total + 1e12 * ([tcl::mathfunc::min {*}$found] + [tcl::mathfunc::max {*}$found]) / 2}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set leaves {}
+foreach inst [chain_registers east] {
+  set leaf [driver_of [[$inst findITerm CLK] getNet]]
+  if {$leaf ne "" && $leaf ni $leaves} { lappend leaves $leaf }
+}
+# The net above the leaves' level-5 buffers that feeds most of them
+set feeds [dict create]
+foreach leaf $leaves {
+  set parent [driver_of [[$leaf findITerm A] getNet]]
+  dict incr feeds [[$parent findITerm A] getNet]
+}
+set feed ""
+dict for {net count} $feeds {
+  if {$feed eq "" || $count > [dict get $feeds $feed]} { set feed $net }
+}
+puts [format "East chain: %d leaves, %.1f ps after the west chain on estimated wires before" [llength $leaves] \
+  [expr {[chain_latency east] - [chain_latency west]}]]
+
+set xs {}
+set ys {}
+foreach leaf $leaves {
+  set box [$leaf getBBox]
+  lappend xs [$box xMin]
+  lappend ys [$box yMin]
+}
+set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_chain_east]
+set branch_net [odb::dbNet_create $block clknet_chain_east]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect $feed
+[$branch findITerm Y] connect $branch_net
+foreach leaf $leaves {
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $branch_net
+}
+$branch setLocation $x $y
+$branch setPlacementStatus PLACED
+global_connect
+detailed_placement
+
+# A delay buffer between a clock buffer and the net that feeds it, at the buffer's place
+proc delay_ahead {inst name} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  set source [$input getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect $source
+  $input disconnect
+  $input connect $net
+  [$delay findITerm Y] connect $net
+  set box [$inst getBBox]
+  $delay setLocation [$box xMin] [$box yMin]
+  $delay setPlacementStatus PLACED
+}
+
+# Then the two sides are brought within 4 ps of each other on estimated wires: a delay buffer in front of
+# the new branch where the east registers come first, or in front of every west chain leaf where they
+# still come last. At most four rounds.
+set west_leaves {}
+foreach inst [chain_registers west] {
+  set leaf [driver_of [[$inst findITerm CLK] getNet]]
+  if {$leaf ne "" && $leaf ni $west_leaves} { lappend west_leaves $leaf }
+}
+for {set round 0} {$round < 4} {incr round} {
+  set late [expr {[chain_latency east] - [chain_latency west]}]
+  puts [format "East chain: %+.1f ps against the west chain on estimated wires, round %d" $late $round]
+  if {abs($late) <= 4.0} break
+  if {$late < 0} {
+    delay_ahead $branch "clkbuf_chain_east_delay_$round"
+  } else {
+    set index 0
+    foreach leaf $west_leaves {
+      delay_ahead $leaf "clkbuf_chain_west_delay_${round}_$index"
+      incr index
+    }
+  }
+  global_connect
+  detailed_placement
+}
+
 source $::env(ERCOLANO_ROOT)/flow/cts_post.tcl
 
 source $::env(ERCOLANO_ROOT)/flow/compact/repair.sdc
