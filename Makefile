@@ -32,7 +32,7 @@ GLOBAL_ODB := $(RESULTS)/3_3_place_gp.odb
 FINAL_ODB := $(RESULTS)/6_final.odb
 VIEWS := $(CURDIR)/build/views
 
-.PHONY: check-floorplan-bad ci-place-compact early-compact
+.PHONY: check-floorplan-bad ci-place-compact early-compact picture-compact
 .PHONY: all synth floorplan global place ci-place early picture check-floorplan cases bench model ci \
 	picture-routed picture-eco1 cts route eco eco1 gds views signoff own-checks clean-flow FORCE
 
@@ -396,6 +396,10 @@ picture-eco1: eco1
 		openroad -no_init -exit flow/picture.tcl
 
 # CHECK_VARIANT=compact checks a database of the compact derivative against its own table.
+picture-compact: compact-gds
+	PICTURE_ODB=$(COMPACT_FINAL_ODB) PICTURE_PNG=runs/routed-compact.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl
+
 CHECK_ODB ?= $(PLACED_ODB)
 CHECK_VARIANT ?= base
 CHECK_ORFS = $(if $(filter compact,$(CHECK_VARIANT)),$(ORFS_COMPACT),$(ORFS))

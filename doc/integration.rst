@@ -559,6 +559,86 @@ while the registers read zero. Software holds the reference source, waits
 until ``STATUS`` bit 2 reads 0, and writes ``STRIPE``, ``WINDOW_X``,
 ``WINDOW_Y``, ``TILE_SHIFT`` and finally ``CTRL``.
 
+Compact part
+============
+
+The compact part, level ``ercolano_compact``, is the same frozen RTL and
+netlist in a die 13.7% smaller, for a chip whose cost is set by the twelve
+copies in a row (block plan, section *Floorplan*, subsection *Compact
+derivative*; release note, section *Compact 1.0*). Its function, ports,
+port budgets, clocks, modes, scan chains and software are those of release
+1.1, so the sections above hold for it except where this section gives its
+own numbers. A chip uses either release 1.1 or the compact part.
+
+Views
+-----
+
+``make signoff-compact`` builds the part from a clean checkout and writes
+its views into ``build/views-compact/`` (``make compact-views``), with the
+same files and names as release 1.1's ``build/views-eco1/``: GDS, LEF,
+early and late Liberty at SS, TT and FF in func and in shift, netlist,
+SPEF, the SDC of each mode and the chain pin order. The macro keeps the
+name ``ercolano`` in the LEF, the Liberty views, the netlist and the GDS,
+because the netlist is the frozen one; a chip that held both parts would
+have to rename one set of views, which is not done here.
+
+Outline and pins
+----------------
+
+The die is 104.112 um wide and 166.050 um tall (17,287.8 um²), the core
+0.540 um inside it on every side. Copy ``k`` is placed at ``x = k * W`` with
+``W`` = 104.112 um, in orientation R0, edges touching, as for release 1.1.
+
+The load chain runs on M4 below the shot banks: ``chain_in`` on the west
+edge and ``chain_out`` on the east edge at the same heights, bit 0 lowest,
+ten M4 tracks apart:
+
+.. math::
+
+   y_i = 0.780 + 0.480\,i \ \mathrm{um}, \qquad i = 0 \ldots 70
+
+so bit 70 is at 34.380 um. The field offsets of the table under Load chain
+scale by five (``payload`` over 0 to 30.240 um above bit 0, ``valid`` at
+33.600 um).
+
+The south edge holds ``ref_*`` west of the density window (x = 5.148 to
+23.724 um, 0.144 um apart), the test and clock pins at its centre and the
+AHB-Lite pins to the east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, west to east
+     - Centre x (um)
+   * - ``scan_in[7:0]``
+     - 46.572 to 50.604, 0.576 um apart
+   * - ``rst_n``, ``test_mode``, ``clk``, ``scan_en``
+     - 51.180, 51.756, 52.332, 52.908
+   * - ``scan_out[7:0]``
+     - 53.484 to 57.516
+   * - ``hresetn``, ``hclk``
+     - 60.012, 60.444
+   * - ``ahb_*``
+     - 60.876 to 97.596, 0.432 um apart
+
+``shot_*`` leave on the north edge between the dose banks (x = 21.3 to
+82.8 um), shot 0 of each beat west of the centre and shot 1 east of it.
+
+Power
+-----
+
+The M7 supply pins keep release 1.1's pitch: VDD at x = 3.564 + 10.8 n and
+VSS at x = 2.540 + 10.8 n, ten of each (VDD to 100.764 um, VSS to
+99.740 um). With the chip's M8 straps as assumed under Power (VDD at
+y = 5.4 + 21.6 k, VSS at y = 16.2 + 21.6 k), the 166.05 um die holds eight
+VDD rows (to 156.6 um) and seven VSS rows (to 145.8 um): 80 VDD and 70 VSS
+feed points, the sources of the part's IR analysis. The part keeps its own
+static drop at or under 2% of the supply (a goal of its sign-off), so the
+chip grid and bumps have 1% of the 3% that the specification allows. Run
+``compact-1`` reads 1.557% (9.8 mV) on VSS and 1.334% on VDD, both at the
+register file ``u_tag0``, with the specification's 1.5 mW added for each
+SRAM.
+
 Estimates and what was not run
 ==============================
 

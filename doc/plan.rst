@@ -1254,6 +1254,20 @@ No south pin stands under ``u_density`` or its keep-out. The chain crosses
 on M6 as in release 1.0; its band is four times as tall as release 1.0's,
 and the pins stand ten M4 tracks apart instead of two.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree starts from the same south-centre pin (x = 52.332 um) and
+keeps every target of the section *Clock tree*. In the compact core the
+tree builder gives the south-east corner no level-5 buffer of its own, so
+the east chain registers (x = 93 to 95 um) would hang on buffers some 70 um
+north of them and arrive after the west ones by more than the 30 ps
+allowed. Their leaves therefore get a branch buffer of their own in the
+middle of the chain band, fed from the net above their level-5 buffers, and
+delay buffers in front of that branch or of the west chain leaves bring the
+two sides within 4 ps of each other on estimated wires
+(``flow/compact/cts_post.tcl``).
+
 Power grid
 ~~~~~~~~~~
 

@@ -35,9 +35,4 @@ foreach mode {func shift} {
     set text [expr {[dict exists $worst $class] ? [format ", worst %.1f ps at %s" {*}[dict get $worst $class]] : ""}]
     puts [format "Hold %s %s %s: %d endpoints under %.1f ps%s" $corner $mode $class $count $under $text]
   }
-  foreach class {port scan sram functional} {
-    if {![dict exists $worst $class]} {
-      puts [format "Hold %s %s %s: none under %.1f ps" $corner $mode $class $under]
-    }
-  }
 }
