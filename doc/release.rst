@@ -5,6 +5,8 @@ Ercolano-CAX release notes
 Release 1.0 is the routed ``ercolano`` block of run ``full-4`` and its
 hand-off views. Release 1.1 is an ECO on release 1.0's routed database, with
 views of its own; it is the release to integrate (section *Release 1.1*).
+Compact 1.0 is the same RTL in a smaller outline, level
+``ercolano_compact`` (section *Compact 1.0*).
 
 Release 1.0
 ===========
@@ -241,3 +243,141 @@ Open items and limits of the release
 * The views check (``make check-views``) reads the functional Liberty views
   alone; the boundary and abutment checks read the shift views too, and
   their 11 bad-input cases were caught on the ECO's views.
+
+Compact 1.0
+===========
+
+Compact 1.0 is the first release of the compact part, level
+``ercolano_compact``: the frozen RTL (``aad97f0``, ``LANES = 2``) and release
+1.0's synthesized netlist, the same bytes, in a die of 104.112 by 166.050 um
+(17,287.8 um², 13.7% less than release 1.1's) at 65% starting utilization.
+It is a flow variant of its own (``FLOW_VARIANT = compact``, hook scripts
+in ``flow/compact/`` where they differ from release 1.0's) with its own
+configuration, ``signoff/ercolano_compact.toml``, which includes the locked
+limits of ``ercolano_compact`` and adds goals of hold at least 6 ps and
+static IR drop at most 2%. Its function, ports, port budgets, clocks, modes,
+scan chains and software are release 1.1's; its floorplan is the block
+plan's subsection *Compact derivative*, and the integration notes have a
+section *Compact part*. Releases 1.0 and 1.1 are untouched: no file that a
+stage of theirs hashes, nor their sign-off configurations, checks, bench or
+RTL, differs from commit ``4a9454f``, which rebuilt both to the same
+database bytes (``git diff --stat 4a9454f -- $(make -s release-inputs)``
+is empty).
+
+Commit and runs
+---------------
+
+* Run ``compact-2``: ``make signoff-compact`` from a clean clone of commit
+  ``511a3d2`` with a build folder of its own, eight threads, 1 h 46 min,
+  from synthesis to views, sign-off, own checks and the floorplan check.
+  Its synthesized netlist is release 1.0's, the same bytes, and its
+  placement the same bytes as run ``compact-1``'s. Exit status 2, because
+  one own check failed (below). Its own sign-off run had no recorded rows
+  yet, so only ``record`` failed (28 passed).
+* ``signoff run signoff/ercolano_compact.toml --record`` from a clean clone
+  of ``511a3d2`` beside the working checkout, on that build, wrote the rows
+  of ``ercolano_compact`` in ``runs/signoff.csv`` and gave ``SIGNOFF PASS
+  ercolano_compact: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, record``, with ``lock`` passing.
+* ``--release`` from the same clone at ``86fbf0b``, which adds those rows, gave::
+
+    SIGNOFF PASS ercolano_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+  with ``lock``, ``record`` and ``goals`` passing.
+* Own checks of the compact database and views: 7 of 8. Scan shift of all
+  8 chains, four-state reset, SLVT share, views, boundary arcs at SS, TT
+  and FF in both modes, two abutted compact copies from the views, and flat
+  timing of two abutted compact copies (no hold miss inside a copy: +6.7 ps
+  at SS, +8.7 ps at FF, both modes) pass. The clock check fails on one
+  item: the west chain port registers reach +33.8 ps from the ``clk`` mean
+  at SS against the plan's 30 ps (+29.0 ps at FF), while the chain
+  registers lie within 23.6 ps of each other (the requirement's 30 ps).
+* The compact floorplan check (``make check-floorplan CHECK_VARIANT=compact``)
+  passes on the final database, 0 failures, and fails on its two bad
+  inputs as it must.
+* Run ``compact-1`` (commit ``b4136e6``) came first and had the chain
+  registers 35.5 ps apart; its record and the fix are in
+  ``runs/compact-full.rst``.
+
+Figures
+-------
+
+From sign-off of ``signoff/ercolano_compact.toml`` (run ``compact-2``) and the
+own checks on its database and views, beside release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Compact 1.0
+   * - Die
+     - 112.050 x 178.740 um, 20,027.8 um²
+     - 104.112 x 166.050 um, 17,287.8 um² (goal at most 17,300)
+   * - Placed cells
+     - 46,003
+     - 47,033
+   * - Setup at SS, func
+     - +24.2 ps
+     - +19.5 ps
+   * - Hold at SS, TT and FF, func and shift
+     - +24.5, +15.6 and +7.3 ps
+     - +8.2, +11.3 and +9.6 ps (goal at least 6)
+   * - Hold inside a copy, flat timing of two abutted copies
+     - +23.3 ps at SS, +6.6 ps at FF
+     - +6.7 ps at SS, +8.7 ps at FF
+   * - Static IR drop
+     - 1.76% VDD, 1.73% VSS
+     - 1.33% VDD, 1.56% VSS (goal at most 2%)
+   * - clk insertion and skew at SS
+     - 294.2 ps, 33.0 ps
+     - 272.7 ps, 46.7 ps
+   * - Chain registers, spread at SS
+     - 19.2 ps
+     - 23.6 ps
+   * - Port registers from the clk mean, worst at SS
+     - 17.3 ps
+     - +33.8 ps (west chain; open)
+   * - Clock pin slew at TT, signal slew at SS
+     - 19.8 ps, 253.1 ps
+     - 22.2 ps, 289.0 ps
+   * - SLVT share
+     - 18.9%
+     - 18.2%
+   * - Wire length
+     - 256,938 um
+     - 261,797 um
+   * - Power at the workload
+     - 52.2 mW
+     - 52.2 mW
+
+Views built
+-----------
+
+``make compact-views`` (part of ``make signoff-compact``) writes into
+``build/views-compact/`` the same files as release 1.1's
+``build/views-eco1/``, from the compact database: GDS, LEF of the compact
+outline (104.112 by 166.050 um, 601 pins), early and late Liberty at SS, TT
+and FF in func and in shift, netlist, SPEF, ``ercolano_func.sdc``,
+``ercolano_shift.sdc`` and the chain pin order. The macro keeps the name
+``ercolano``.
+
+Open items and limits of the release
+------------------------------------
+
+``signoff/pending`` lists the open own check of the part
+(``ercolano_compact_own:clock``): the west chain port registers at
++33.8 ps from the ``clk`` mean at SS. Sign-off itself passes. Known and
+left open besides:
+
+* The limits of release 1.1 that this note lists under *Release 1.1* (the
+  three surviving mutants, the fake SRAMs with typical timing only, no
+  dynamic IR drop, electromigration or ATPG, views without ``pg_pin``
+  groups) hold for the compact part too.
+* The views keep the macro name ``ercolano``.
+* The last fix (``flow/compact/eco.tcl``) may slow a register and so raise
+  that register's own hold requirement, and it reads each mode over the
+  flow's constraints; a probe on a trial database showed both (README,
+  section *Status*). It swapped nothing in run ``compact-2``.
+* Hold at SS inside a copy keeps 0.7 ps above the 6 ps target in flat
+  timing of two copies (+6.7 ps).

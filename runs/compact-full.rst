@@ -58,6 +58,8 @@ run's build (no stage input differs from ``b4136e6``), ``signoff run
 signoff/ercolano_compact.toml --record`` wrote the derivative's rows and
 gave ``SIGNOFF PASS ercolano_compact: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, record``, with ``lock`` passing.
+Those rows were not committed; the rows in ``runs/signoff.csv`` are run
+compact-2's.
 
 Own checks, 7 of 8:
 
@@ -154,7 +156,8 @@ The flow's own report against sign-off on the final database:
      - +9.6 ps (0.009595 ns)
 
 Sign-off in the run: ``SIGNOFF FAIL ercolano_compact: 28 passed; failed:
-record`` (the rows in ``runs/signoff.csv`` were compact-1's), with
+record`` (``runs/signoff.csv`` had no row of the derivative at that
+commit), with
 ``goals`` passing all six (hold +8.223 ps against 6, IR drop 1.557% against
 2, die 17,288 um² against 17,300). The ``--record`` and ``--release``
 verdicts on this run's build are in the release note, section *Compact
