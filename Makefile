@@ -40,12 +40,14 @@ all: place
 
 # Stages redo themselves when the content of their inputs changes. Each stamp holds the hashes of a
 # stage's inputs and is rewritten only when they differ, so file dates alone start nothing.
-# Paths are hashed relative to the checkout, so that another checkout can share a build folder.
+# Paths are hashed relative to the checkout, so that another checkout can share a build folder. CI checks
+# the synthesis stamp from two makes at once, so each writes its own scratch file and replaces the stamp
+# whole: with one shared scratch file, one make read the other's half-written copy as a change and ran
+# synthesis a second time on top of the first.
 define hash_inputs
 @mkdir -p $(@D)
-@sha256sum $(patsubst $(CURDIR)/%,%,$(1)) > $@.new
-@echo "$(2)" >> $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { sha256sum $(patsubst $(CURDIR)/%,%,$(1)) && echo "$(2)"; } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # The bench's runs in design.json don't touch synthesis, so only its file list counts.
