@@ -41,29 +41,51 @@ proc chain_registers {side} {
   return $found
 }
 
-# Mean latency of a side's chain registers at the slow corner on estimated wires, in ps
-proc chain_latency {side} {
+# Latency of a clock pin at the slow corner on the propagated clock, midway between its early and late
+# arrival, in ps, as the own clock check counts it; "" when the pin has no such arrival
+proc slow_latency {pin} {
+  set found {}
+  foreach edge {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $edge]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} { lappend found [$path arrival] }
+    }
+    $paths finish
+  }
+  if {![llength $found]} { return "" }
+  return [expr {1e12 * ([tcl::mathfunc::min {*}$found] + [tcl::mathfunc::max {*}$found]) / 2}]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Timing on estimated wires from the current placement
+proc estimate_clock {} {
   estimate_parasitics -placement
   sta::arrivals_invalid
   worst_slack -max
-  set total 0.0
-  set count 0
+}
+
+# Mean latency of a side's chain registers, in ps
+proc chain_latency {side} {
+  set values {}
   foreach inst [chain_registers $side] {
-    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
-    set found {}
-    foreach edge {min max} {
-      set paths [[lindex [$pin vertices] 0] path_iterator rise $edge]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} { lappend found [$path arrival] }
-      }
-      $paths finish
-    }
-    if {![llength $found]} continue
-    set total [expr {$total + 1e12 * ([tcl::mathfunc::min {*}$found] + [tcl::mathfunc::max {*}$found]) / 2}]
-    incr count
+    set value [slow_latency [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]]
+    if {$value ne ""} { lappend values $value }
   }
-  return [expr {$total / $count}]
+  return [mean_of $values]
+}
+
+# Mean latency of every clk register, in ps: the own clock check holds each port register within 30 ps of it
+proc clock_mean {} {
+  set values {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    set value [slow_latency $pin]
+    if {$value ne ""} { lappend values $value }
+  }
+  return [mean_of $values]
 }
 
 set leaves {}
@@ -81,6 +103,7 @@ set feed ""
 dict for {net count} $feeds {
   if {$feed eq "" || $count > [dict get $feeds $feed]} { set feed $net }
 }
+estimate_clock
 puts [format "East chain: %d leaves, %.1f ps after the west chain on estimated wires before" [llength $leaves] \
   [expr {[chain_latency east] - [chain_latency west]}]]
 
@@ -125,27 +148,38 @@ proc delay_ahead {inst name} {
   $delay setPlacementStatus PLACED
 }
 
-# Then the two sides are brought within 4 ps of each other on estimated wires: a delay buffer in front of
-# the new branch where the east registers come first, or in front of every west chain leaf where they
-# still come last. At most four rounds.
+# Then each side's mean is brought to the mean of every clk register on estimated wires, since the
+# specification holds each port register within 30 ps of that mean: a delay buffer goes in front of the new
+# branch, or in front of every west chain leaf, for a side whose mean comes more than 6 ps before the
+# clock's. A side at or after the mean gets no delay. At most four rounds.
+# Run compact-2 aimed the two sides at each other instead: its west delay stage put u_chain/chain_west[69]
+# (placed at x = 59 um on one of the latest leaves of the block) 33.8 ps after the clock's mean at SS.
 set west_leaves {}
 foreach inst [chain_registers west] {
   set leaf [driver_of [[$inst findITerm CLK] getNet]]
   if {$leaf ne "" && $leaf ni $west_leaves} { lappend west_leaves $leaf }
 }
 for {set round 0} {$round < 4} {incr round} {
-  set late [expr {[chain_latency east] - [chain_latency west]}]
-  puts [format "East chain: %+.1f ps against the west chain on estimated wires, round %d" $late $round]
-  if {abs($late) <= 4.0} break
-  if {$late < 0} {
+  estimate_clock
+  set mean [clock_mean]
+  set east [expr {[chain_latency east] - $mean}]
+  set west [expr {[chain_latency west] - $mean}]
+  puts [format "Chain sides against the clk mean of %.1f ps on estimated wires, round %d: east %+.1f ps, west %+.1f ps" \
+    $mean $round $east $west]
+  set delayed 0
+  if {$east < -6.0} {
     delay_ahead $branch "clkbuf_chain_east_delay_$round"
-  } else {
+    set delayed 1
+  }
+  if {$west < -6.0} {
     set index 0
     foreach leaf $west_leaves {
       delay_ahead $leaf "clkbuf_chain_west_delay_${round}_$index"
       incr index
     }
+    set delayed 1
   }
+  if {!$delayed} break
   global_connect
   detailed_placement
 }
