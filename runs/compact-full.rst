@@ -215,10 +215,10 @@ Release 1.1 (runs ``eco1-full`` and ``release-11``) against the compact part
    * - hold by class at FF (``make compact-hold-classes``)
      - port paths over 7 ps, SRAM inputs +7.3 ps, scan hops and
        functional paths over 7 ps
-     - port paths +9.6 ps (sign-off's worst: ``scan_in`` to
-       ``u_lookup/g_slot[6].word[36]/SI``), scan hops +10.7 ps (87
-       endpoints under 15 ps), SRAM inputs +10.9 ps (37), functional
-       +14.5 ps (4); see the note below
+     - port paths +9.6 ps (``scan_in`` to
+       ``u_lookup/g_slot[6].word[36]/SI``), SRAM inputs +9.6 ps (37
+       endpoints under 15 ps; ``u_shot0`` ``wd_in[22]``), scan hops
+       +10.7 ps (87), functional +14.5 ps (4); see the note below
    * - hold inside a copy, flat timing of two abutted copies (own check)
      - +23.3 ps at SS, +6.6 ps at FF
      - +6.7 ps at SS, +8.7 ps at FF, both modes, no miss
@@ -245,12 +245,16 @@ Release 1.1 (runs ``eco1-full`` and ``release-11``) against the compact part
      - 18.2%
 
 Note on the classes. ``make compact-hold-classes`` (one corner a session,
-``HOLD_UNDER_PS=15``) read at SS one port path under 15 ps, +8.2 ps at
-``u_lookup/g_slot[6].word[36]/SI`` from ``scan_in``, which is sign-off's
-worst at SS. At FF it listed the port paths from +14.7 ps and missed that
-same endpoint, which sign-off and the flat check read at +9.6 ps; the
-script's FF class figures are therefore not complete, and the cause was
-not traced.
+``HOLD_UNDER_PS=15``) first listed at FF the port paths from +14.7 ps and
+the SRAM inputs from +10.9 ps, and missed both of sign-off's worst FF
+endpoints at +9.6 ps. Cause: the script kept each class's worst as a pair
+of slack and pin name and compared a new slack with the whole pair, which
+Tcl does as text, so "9.6" never came before "14.7 ...". It now compares
+with the slack alone. Read again on compact-2's database with the fixed
+script, the FF classes are those in the table above, and the two +9.6 ps
+endpoints are sign-off's (``u_shot0`` ``wd_in[22]`` from
+``u_chain/shot_load_data[22]``, and ``scan_in[6]`` to
+``u_lookup/g_slot[6].word[36]/SI``), to 0.1 ps.
 
 Flat timing of two abutted copies (``make check-flat`` in the run) reads
 the worst hold inside a copy 1.5 ps below the block alone at SS (+8.2 to

@@ -27,7 +27,7 @@ foreach mode {func shift} {
     set class [path_class $path_end]
     dict incr counts $class
     set slack [get_property $path_end slack]
-    if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
+    if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
       dict set worst $class [list $slack [get_full_name [$path_end pin]]]
     }
   }
