@@ -32,3 +32,4 @@ compact-trial-a,compact-floorplan.rst,compact floorplan A to global route,-0.1,-
 compact-trial-b,compact-floorplan.rst,compact floorplan B to global route,+2.5,0,+8.7,0,,,,,tag pair a quarter up and east of u_density's channel and ref_* east of it; tag loop +23.5 ps at SS; usage 23.8%
 compact-1,compact-full.rst,compact part from a clean clone to views; sign-off and own checks,+21.6,0,+9.9,0,0,46936,6498.7,18.1,make signoff-compact at b4136e6; 1 h 54 min; SIGNOFF PASS 29 passed with --record from a clone beside main (lock passing); own checks 7 of 8: chain registers 35.5 ps apart at SS and east chain +31.0 ps from the clk mean (limits 30); flat hold +10.4 ps at SS and +9.9 ps at FF inside a copy
 compact-2,compact-full.rst,compact part from a clean clone to views; sign-off and own checks,+19.5,0,+8.2,0,0,47033,6505.9,18.2,make signoff-compact at 511a3d2 (east chain branch); 1 h 46 min; SIGNOFF PASS 29 passed with --record from a clone beside main (lock passing); own checks 7 of 8: chain registers 23.6 ps apart but the west chain +33.8 ps from the clk mean at SS (limit 30); flat hold +6.7 ps at SS and +8.7 ps at FF inside a copy
+compact-3,compact-full.rst,compact part from a clean clone to views; sign-off and own checks,+6.1,0,+11.2,0,0,46974,6501.6,18.1,make signoff-compact at 0c35667 (chain sides aimed at the clk mean); 1 h 58 min; SIGNOFF PASS 29 passed with --record from a clone beside main (lock passing); own checks 8 of 8: chain registers 25.0 ps apart and the west chain +20.1 ps from the clk mean at SS; flat hold +11.2 ps at SS and FF inside a copy

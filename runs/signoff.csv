@@ -34,16 +34,16 @@ ercolano-eco1,wire_length_um,256938
 ercolano_compact,bench_hit_latency_cycles,14
 ercolano_compact,bench_hit_shots_per_kcycle,2000
 ercolano_compact,bench_miss_cost_cycles,9
-ercolano_compact,cell_area_um2,6505.95
+ercolano_compact,cell_area_um2,6501.57
 ercolano_compact,core_area_um2,16997.2
 ercolano_compact,die_area_um2,17287.8
 ercolano_compact,excepted_endpoints,17674
 ercolano_compact,exceptions,11
-ercolano_compact,hold_slack_ns,0.008223
+ercolano_compact,hold_slack_ns,0.011231
 ercolano_compact,max_delays_ns,14.909
 ercolano_compact,period_ns,0.909
-ercolano_compact,power_mw,52.209
-ercolano_compact,setup_slack_ns,0.019515
+ercolano_compact,power_mw,52.1804
+ercolano_compact,setup_slack_ns,0.006055
 ercolano_compact,synth_cells,42850
 ercolano_compact,timed_endpoints,39677
-ercolano_compact,wire_length_um,261797
+ercolano_compact,wire_length_um,261618
