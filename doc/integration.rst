@@ -635,14 +635,14 @@ VDD rows (to 156.6 um) and seven VSS rows (to 145.8 um): 80 VDD and 70 VSS
 feed points, the sources of the part's IR analysis. The part keeps its own
 static drop at or under 2% of the supply (a goal of its sign-off), so the
 chip grid and bumps have 1% of the 3% that the specification allows. Runs
-``compact-1`` and ``compact-2`` read 1.557% (9.8 mV) on VSS and 1.334% on
+``compact-1`` to ``compact-3`` read 1.557% (9.8 mV) on VSS and 1.334% on
 VDD, both at the register file ``u_tag0``, with the specification's 1.5 mW
 added for each SRAM.
 
 Figures
 -------
 
-From the views and the own checks of run ``compact-2`` (release note,
+From the views and the own checks of run ``compact-3`` (release note,
 section *Compact 1.0*):
 
 .. list-table::
@@ -653,29 +653,29 @@ section *Compact 1.0*):
      - TT
      - FF
    * - Seam from the views, setup at 909 ps and hold
-     - 477.6 ps, 197.6 ps
-     - 614.8 ps, 133.8 ps
-     - 687.8 ps, 98.5 ps
+     - 490.1 ps, 191.6 ps
+     - 621.2 ps, 130.9 ps
+     - 690.8 ps, 97.2 ps
    * - ``clk`` arrival at the registers, earliest to latest
-     - 225.9 to 272.7 ps
+     - 227.5 to 271.2 ps
      - 
-     - 137.4 to 182.8 ps
+     - 139.2 to 183.1 ps
    * - ``hclk`` arrival at the registers, earliest to latest
-     - 95.1 to 99.9 ps
+     - 95.0 to 100.1 ps
      - 
-     - 58.0 to 61.7 ps
+     - 57.9 to 61.4 ps
    * - Views against the part's own timing, worst arc (func and shift)
      - 3.3 ps
-     - 2.8 ps
+     - 2.9 ps
      - 2.7 ps
    * - Hold inside a copy, flat timing of two abutted copies
-     - +6.7 ps
+     - +11.2 ps
      - 
-     - +8.7 ps
+     - +11.2 ps
 
 The chain port registers arrive later than the ``clk`` mean, against which
-the port budgets count: the west ones up to +33.8 ps at SS, the east ones up
-to +14.4 ps. A late west register gives ``chain_in`` paths that much more
+the port budgets count: the west ones up to +20.1 ps at SS (+20.7 ps at
+FF), the east ones up to +14.2 ps (+18.2 ps at FF). A late west register gives ``chain_in`` paths that much more
 setup time and that much less hold margin; a late east register takes that
 much from the time of ``chain_out`` paths. The views carry these arrivals,
 and the seam timed from them keeps the margins above. The clock check reads

@@ -1263,10 +1263,13 @@ tree builder gives the south-east corner no level-5 buffer of its own, so
 the east chain registers (x = 93 to 95 um) would hang on buffers some 70 um
 north of them and arrive after the west ones by more than the 30 ps
 allowed. Their leaves therefore get a branch buffer of their own in the
-middle of the chain band, fed from the net above their level-5 buffers, and
-delay buffers in front of that branch or of the west chain leaves bring the
-two sides within 4 ps of each other on estimated wires
-(``flow/compact/cts_post.tcl``).
+middle of the chain band, fed from the net above their level-5 buffers.
+Each side's mean is then brought to the mean of every ``clk`` register on
+estimated wires, since each port register must lie within 30 ps of that
+mean: a delay buffer goes in front of the branch, or of every west chain
+leaf, only for a side more than 6 ps early (``flow/compact/cts_post.tcl``).
+Aiming the two sides at each other instead put the west chain 33.8 ps after
+the mean at SS (run record *Compact derivative: full runs*).
 
 Power grid
 ~~~~~~~~~~

@@ -267,42 +267,44 @@ is empty).
 Commit and runs
 ---------------
 
-* Run ``compact-2``: ``make signoff-compact`` from a clean clone of commit
-  ``511a3d2`` with a build folder of its own, eight threads, 1 h 46 min,
-  from synthesis to views, sign-off, own checks and the floorplan check.
-  Its synthesized netlist is release 1.0's, the same bytes, and its
-  placement the same bytes as run ``compact-1``'s. Exit status 2, because
-  one own check failed (below). Its own sign-off run had no recorded rows
-  yet, so only ``record`` failed (28 passed).
+* Run ``compact-3``: ``make signoff-compact`` from a clean clone of commit
+  ``0c35667`` with a build folder of its own, eight threads, 1 h 58 min,
+  from synthesis to views, sign-off, own checks and the floorplan check,
+  exit status 0. Its synthesized netlist is release 1.0's, the same bytes,
+  and its placement the same bytes as runs ``compact-1`` and
+  ``compact-2``. Its own sign-off run gave ``SIGNOFF PASS
+  ercolano_compact: 29 passed``, with ``record`` passing against the rows
+  of ``compact-2``.
 * ``signoff run signoff/ercolano_compact.toml --record`` from a clean clone
-  of ``511a3d2`` beside the working checkout, on that build, wrote the rows
+  of ``012f7cb`` beside the working checkout, on that build, wrote the rows
   of ``ercolano_compact`` in ``runs/signoff.csv`` and gave ``SIGNOFF PASS
   ercolano_compact: 29 passed; not applicable: frozen, antenna, rebuilt,
   levels, record``, with ``lock`` passing.
-* ``--release`` from the same clone at ``86fbf0b``, which adds those rows, gave::
+* ``--release`` from the same clone at ``1cbd49c``, which adds those rows, gave::
 
     SIGNOFF PASS ercolano_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
   with ``lock``, ``record`` and ``goals`` passing.
-* Own checks of the compact database and views: 7 of 8. Scan shift of all
-  8 chains, four-state reset, SLVT share, views, boundary arcs at SS, TT
-  and FF in both modes, two abutted compact copies from the views, and flat
-  timing of two abutted compact copies (no hold miss inside a copy: +6.7 ps
-  at SS, +8.7 ps at FF, both modes) pass. The clock check fails on one
-  item: the west chain port registers reach +33.8 ps from the ``clk`` mean
-  at SS against the plan's 30 ps (+29.0 ps at FF), while the chain
-  registers lie within 23.6 ps of each other (the requirement's 30 ps).
+* Own checks of the compact database and views: 8 of 8. Scan shift of all
+  8 chains, four-state reset, the clock check (insertion 271.2 ps and skew
+  43.8 ps at SS, chain registers within 25.0 ps of each other, every port
+  register within 20.7 ps of its clock's mean), SLVT share, views,
+  boundary arcs at SS, TT and FF in both modes, two abutted compact copies
+  from the views, and flat timing of two abutted compact copies (no hold
+  miss inside a copy: +11.2 ps at SS and at FF, both modes).
 * The compact floorplan check (``make check-floorplan CHECK_VARIANT=compact``)
   passes on the final database, 0 failures, and fails on its two bad
   inputs as it must.
-* Run ``compact-1`` (commit ``b4136e6``) came first and had the chain
-  registers 35.5 ps apart; its record and the fix are in
-  ``runs/compact-full.rst``.
+* Runs ``compact-1`` (commit ``b4136e6``) and ``compact-2`` (commit
+  ``511a3d2``) came first. Each missed one item of the own clock check:
+  compact-1 had the chain registers 35.5 ps apart, and compact-2 the west
+  chain port registers +33.8 ps from the ``clk`` mean at SS. Their records
+  and the two fixes of the tree are in ``runs/compact-full.rst``.
 
 Figures
 -------
 
-From sign-off of ``signoff/ercolano_compact.toml`` (run ``compact-2``) and the
+From sign-off of ``signoff/ercolano_compact.toml`` (run ``compact-3``) and the
 own checks on its database and views, beside release 1.1's:
 
 .. list-table::
@@ -316,37 +318,37 @@ own checks on its database and views, beside release 1.1's:
      - 104.112 x 166.050 um, 17,287.8 um² (goal at most 17,300)
    * - Placed cells
      - 46,003
-     - 47,033
+     - 46,974
    * - Setup at SS, func
      - +24.2 ps
-     - +19.5 ps
+     - +6.1 ps
    * - Hold at SS, TT and FF, func and shift
      - +24.5, +15.6 and +7.3 ps
-     - +8.2, +11.3 and +9.6 ps (goal at least 6)
+     - +12.1, +13.0 and +11.2 ps (goal at least 6)
    * - Hold inside a copy, flat timing of two abutted copies
      - +23.3 ps at SS, +6.6 ps at FF
-     - +6.7 ps at SS, +8.7 ps at FF
+     - +11.2 ps at SS, +11.2 ps at FF
    * - Static IR drop
      - 1.76% VDD, 1.73% VSS
      - 1.33% VDD, 1.56% VSS (goal at most 2%)
    * - clk insertion and skew at SS
      - 294.2 ps, 33.0 ps
-     - 272.7 ps, 46.7 ps
+     - 271.2 ps, 43.8 ps
    * - Chain registers, spread at SS
      - 19.2 ps
-     - 23.6 ps
+     - 25.0 ps
    * - Port registers from the clk mean, worst at SS
      - 17.3 ps
-     - +33.8 ps (west chain; open)
+     - +20.1 ps (west chain)
    * - Clock pin slew at TT, signal slew at SS
      - 19.8 ps, 253.1 ps
-     - 22.2 ps, 289.0 ps
+     - 22.0 ps, 249.9 ps
    * - SLVT share
      - 18.9%
-     - 18.2%
+     - 18.1%
    * - Wire length
      - 256,938 um
-     - 261,797 um
+     - 261,618 um
    * - Power at the workload
      - 52.2 mW
      - 52.2 mW
@@ -365,10 +367,8 @@ and FF in func and in shift, netlist, SPEF, ``ercolano_func.sdc``,
 Open items and limits of the release
 ------------------------------------
 
-``signoff/pending`` lists the open own check of the part
-(``ercolano_compact_own:clock``): the west chain port registers at
-+33.8 ps from the ``clk`` mean at SS. Sign-off itself passes. Known and
-left open besides:
+``signoff/pending`` is empty: sign-off and the own checks pass. Known and
+left open:
 
 * The limits of release 1.1 that this note lists under *Release 1.1* (the
   three surviving mutants, the fake SRAMs with typical timing only, no
@@ -378,6 +378,9 @@ left open besides:
 * The last fix (``flow/compact/eco.tcl``) may slow a register and so raise
   that register's own hold requirement, and it reads each mode over the
   flow's constraints; a probe on a trial database showed both (README,
-  section *Status*). It swapped nothing in run ``compact-2``.
-* Hold at SS inside a copy keeps 0.7 ps above the 6 ps target in flat
-  timing of two copies (+6.7 ps).
+  section *Status*). It swapped nothing in runs ``compact-2`` and
+  ``compact-3``.
+* Setup at SS keeps +6.1 ps. Run ``compact-2``, from the same placement
+  with a slightly different tree, kept +19.5 ps, so routing alone moves
+  this figure by about 13 ps; the worst path lies inside lane 0's dose
+  pipeline.
