@@ -260,9 +260,11 @@ scan chains and software are release 1.1's; its floorplan is the block
 plan's subsection *Compact derivative*, and the integration notes have a
 section *Compact part*. Releases 1.0 and 1.1 are untouched: no file that a
 stage of theirs hashes, nor their sign-off configurations, checks, bench or
-RTL, differs from commit ``4a9454f``, which rebuilt both to the same
-database bytes (``git diff --stat 4a9454f -- $(make -s release-inputs)``
-is empty).
+RTL, differs from commit ``4a9454f`` (``git diff --stat 4a9454f -- $(make
+-s release-inputs)`` is empty), and ``make signoff`` from an empty build
+folder at ``012f7cb`` (run ``rebuild-3``) built both to the same database
+bytes and signed both off again, with ``record`` passing and own checks 8
+of 8 for each.
 
 Commit and runs
 ---------------

@@ -31,6 +31,12 @@ on the machine's 15 cores, eight threads each (``NUM_CORES=8``).
      - the ECO stage, its final report and GDS, and ``views-eco1``
      - 3 h 18 min in all, of which the ECO stage took 2 h 11 min
      - 0
+   * - ``rebuild-3``
+     - empty, at commit ``012f7cb``
+     - both releases, their views, both sign-off runs and both sets of own
+       checks
+     - 3 h 24 min; see *Run rebuild-3*
+     - 0
 
 Run eco1-make
 -------------
@@ -146,6 +152,43 @@ start::
 The own checks of the ECO that make runs last had not ended when this
 record was written, so the run's exit status is not recorded here.
 
+Run rebuild-3
+-------------
+
+``make signoff`` at commit ``012f7cb`` (after the compact part and the
+stamp fix, with no file that a stage of releases 1.0 and 1.1 hashes
+changed since ``4a9454f``), from a clean clone with an empty build folder,
+eight threads, started 03:40 UTC. For its first two hours run
+``compact-3`` shared the machine at eight threads. Exit status 0 after
+3 h 24 min. Stamps, UTC: synthesis 03:43, placement 03:52, tree 03:56,
+detailed route 05:01, GDS 05:06, views 05:09; release 1.0's sign-off and
+own checks then ran to about 05:21; the ECO stage ended 06:43, its views
+06:48.
+
+::
+
+  SIGNOFF PASS ercolano: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+  own checks: 8 passed, 0 failed
+  PASS  frozen       7 of 7 items passed, 166 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS ercolano-eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+  own checks: 8 passed, 0 failed
+
+``record`` passes in both sign-off runs, so every recorded figure repeats
+runs ``full-4`` and ``eco1-full``. The databases are the same bytes as
+those that ``release-11`` signed off (first twelve characters of
+``sha1sum``): release 1.0's ``6_final.odb`` ``4cd1ad6cb0e0`` and
+``6_final.v`` ``6165a4fc5112``, the ECO's ``6_final.odb`` ``dc0068b31b42``
+and ``6_final.v`` ``2cc554da8498``. The ECO's ``6_final.sdc`` has sha1
+``f9f700e0cba9`` where ``eco1-full``'s had ``6e2f06811638``; that file of
+``eco1-full`` is not on this machine, so the two were not compared line by
+line (run ``fresh-1`` found release 1.0's SDC differing only in the order
+of one SRAM's derate lines). The own checks print the released figures
+again, among them flat hold inside a copy +6.6 ps at FF and +23.3 ps at SS
+for release 1.1 and +2.8 and +14.3 ps for release 1.0, and abutment hold
++176.6 ps at SS for release 1.1.
+
 What this shows
 ---------------
 
@@ -154,4 +197,6 @@ same database bit for bit, and build the ECO from that database to the same
 database bit for bit, and each is signed off with ``record`` passing. That
 one ``make signoff`` from nothing gives the same result for both releases
 follows from the two runs together, and run ``fresh-1`` built both
-databases so in one run.
+databases so in one run. Run ``rebuild-3`` did it again from a later
+commit in one ``make signoff`` that ended with exit status 0, both sign-off
+runs passing and both sets of own checks 8 of 8.

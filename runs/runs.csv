@@ -33,3 +33,4 @@ compact-trial-b,compact-floorplan.rst,compact floorplan B to global route,+2.5,0
 compact-1,compact-full.rst,compact part from a clean clone to views; sign-off and own checks,+21.6,0,+9.9,0,0,46936,6498.7,18.1,make signoff-compact at b4136e6; 1 h 54 min; SIGNOFF PASS 29 passed with --record from a clone beside main (lock passing); own checks 7 of 8: chain registers 35.5 ps apart at SS and east chain +31.0 ps from the clk mean (limits 30); flat hold +10.4 ps at SS and +9.9 ps at FF inside a copy
 compact-2,compact-full.rst,compact part from a clean clone to views; sign-off and own checks,+19.5,0,+8.2,0,0,47033,6505.9,18.2,make signoff-compact at 511a3d2 (east chain branch); 1 h 46 min; SIGNOFF PASS 29 passed with --record from a clone beside main (lock passing); own checks 7 of 8: chain registers 23.6 ps apart but the west chain +33.8 ps from the clk mean at SS (limit 30); flat hold +6.7 ps at SS and +8.7 ps at FF inside a copy
 compact-3,compact-full.rst,compact part from a clean clone to views; sign-off and own checks,+6.1,0,+11.2,0,0,46974,6501.6,18.1,make signoff-compact at 0c35667 (chain sides aimed at the clk mean); 1 h 58 min; SIGNOFF PASS 29 passed with --record from a clone beside main (lock passing); own checks 8 of 8: chain registers 25.0 ps apart and the west chain +20.1 ps from the clk mean at SS; flat hold +11.2 ps at SS and FF inside a copy
+rebuild-3,rebuild.rst,make signoff from an empty build folder: releases 1.0 and 1.1 with views; sign-off and own checks of both,+24.2,0,+7.3,0,0,46003,6439.2,18.9,at 012f7cb; 3 h 24 min; exit 0; both databases the same bytes as release-11 signed off (1.0 4cd1ad6cb0e0; 1.1 dc0068b31b42); SIGNOFF PASS 29 (1.0) and 30 (1.1) with record passing; own checks 8 of 8 each
