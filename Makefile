@@ -32,7 +32,7 @@ GLOBAL_ODB := $(RESULTS)/3_3_place_gp.odb
 FINAL_ODB := $(RESULTS)/6_final.odb
 VIEWS := $(CURDIR)/build/views
 
-.PHONY: check-floorplan-bad ci-place-compact early-compact picture-compact
+.PHONY: check-floorplan-bad ci-place-compact early-compact picture-compact ci-place-fast early-fast
 .PHONY: all synth floorplan global place ci-place early picture check-floorplan cases bench model ci \
 	picture-routed picture-eco1 cts route eco eco1 gds views signoff own-checks clean-flow FORCE
 
@@ -176,33 +176,37 @@ VIEWS_ECO1 := $(CURDIR)/build/views-eco1
 VIEWS_ECO1_RESULTS := $(WORK)/results/asap7/ercolano/eco1
 VIEWS_ECO1_INPUTS := flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/eco1_views_liberty.tcl \
 	flow/eco1_views_sdc.tcl flow/func.sdc flow/eco1_shift.sdc flow/ercolano.sdc flow/eco1_scan_en.sdc \
-	signoff/checks/corner_libs.tcl
+	signoff/checks/corner_libs.tcl flow/views_name.py
 $(STAMPS)/views_eco1.sum: $(STAMPS)/eco1.done FORCE
-	$(call hash_inputs,$(addprefix $(VIEWS_ECO1_RESULTS)/6_final.,odb spef gds) $(VIEWS_ECO1_INPUTS))
+	$(call hash_inputs,$(addprefix $(VIEWS_ECO1_RESULTS)/6_final.,odb spef gds) $(VIEWS_ECO1_INPUTS),cell=ercolano)
 
-# Views in both modes, as release 1.1 has them: $(1) the views folder, $(2) the results folder
+# Views in both modes, as release 1.1 has them: $(1) the views folder, $(2) the results folder, $(3) the
+# part's cell name, $(4) the folder of the functional Liberty and SDC scripts where it is not flow/.
+# The scripts write every file as ercolano; flow/views_name.py then names the files and what they hold
+# after the part, prefixes the generated via cells of the GDS, and gives the Liberty views pg_pin groups.
 define views_both_modes
 	rm -rf $(1)
 	mkdir -p $(1)
 	for corner in SS TT FF; do \
-		for script in views_liberty eco1_views_liberty; do \
-			log=$(1)/$${script}_$$corner.log; \
-			VIEWS_CORNER=$$corner $(call views_run,$(1),$(2)) flow/$$script.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		for script in $(or $(4),flow)/views_liberty flow/eco1_views_liberty; do \
+			log=$(1)/$${script##*/}_$$corner.log; \
+			VIEWS_CORNER=$$corner $(call views_run,$(1),$(2)) $$script.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		done; \
 	done
-	VIEWS_MODE=func $(call views_run,$(1),$(2)) flow/views_sdc.tcl > $(1)/sdc_func.log 2>&1 || \
+	VIEWS_MODE=func $(call views_run,$(1),$(2)) $(or $(4),flow)/views_sdc.tcl > $(1)/sdc_func.log 2>&1 || \
 		{ tail -20 $(1)/sdc_func.log; exit 1; }
 	$(call views_run,$(1),$(2)) flow/eco1_views_sdc.tcl > $(1)/sdc_shift.log 2>&1 || \
 		{ tail -20 $(1)/sdc_shift.log; exit 1; }
 	$(call views_run,$(1),$(2)) flow/views.tcl > $(1)/views.log 2>&1 || { tail -20 $(1)/views.log; exit 1; }
 	cp $(2)/6_final.gds $(1)/ercolano.gds
 	cp $(2)/6_final.spef $(1)/ercolano.spef
+	python3 flow/views_name.py $(1) $(3)
 endef
 views_run = VIEWS_DIR=$(1) VIEWS_ODB=$(2)/6_final.odb VIEWS_SPEF=$(2)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 	ERCOLANO_ROOT=$(CURDIR) openroad -exit -no_init -threads $(VIEWS_THREADS)
 
 $(STAMPS)/views_eco1.done: $(STAMPS)/views_eco1.sum
-	$(call views_both_modes,$(VIEWS_ECO1),$(VIEWS_ECO1_RESULTS))
+	$(call views_both_modes,$(VIEWS_ECO1),$(VIEWS_ECO1_RESULTS),ercolano)
 	touch $@
 
 .PHONY: views-eco1
@@ -315,23 +319,40 @@ $(STAMPS)/compact_gds.done: $(STAMPS)/compact_gds.sum
 	done
 	touch $@
 
-# Views of the compact derivative in build/views-compact/, in both modes as for release 1.1
+# Views of the compact derivative in build/views-compact/, in both modes as for release 1.1, named
+# ercolano_compact
 VIEWS_COMPACT := $(CURDIR)/build/views-compact
 
 $(STAMPS)/views_compact.sum: $(STAMPS)/compact_gds.done FORCE
-	$(call hash_inputs,$(addprefix $(COMPACT_RESULTS)/6_final.,odb spef gds) $(VIEWS_ECO1_INPUTS))
+	$(call hash_inputs,$(addprefix $(COMPACT_RESULTS)/6_final.,odb spef gds) $(VIEWS_ECO1_INPUTS),cell=ercolano_compact)
 
 $(STAMPS)/views_compact.done: $(STAMPS)/views_compact.sum
-	$(call views_both_modes,$(VIEWS_COMPACT),$(COMPACT_RESULTS))
+	$(call views_both_modes,$(VIEWS_COMPACT),$(COMPACT_RESULTS),ercolano_compact)
 	touch $@
 
 .PHONY: compact-views signoff-compact
 compact-views: $(STAMPS)/views_compact.done
 
+# Views of the 1.2 GHz speed grade in build/views-fast/, named ercolano_fast. The functional ones come from
+# the scripts of flow/fast/, which set clk's period ahead of the block's constraints, and the shift ones
+# are release 1.1's.
+VIEWS_FAST := $(CURDIR)/build/views-fast
+VIEWS_FAST_INPUTS := flow/fast/views_liberty.tcl flow/fast/views_sdc.tcl flow/fast/period.sdc $(VIEWS_ECO1_INPUTS)
+
+$(STAMPS)/views_fast.sum: $(STAMPS)/fast_gds.done FORCE
+	$(call hash_inputs,$(addprefix $(FAST_RESULTS)/6_final.,odb spef gds) $(VIEWS_FAST_INPUTS),cell=ercolano_fast)
+
+$(STAMPS)/views_fast.done: $(STAMPS)/views_fast.sum
+	$(call views_both_modes,$(VIEWS_FAST),$(FAST_RESULTS),ercolano_fast,flow/fast)
+	touch $@
+
+.PHONY: fast-views
+fast-views: $(STAMPS)/views_fast.done
+
 # The compact derivative from a clean checkout to its views, its sign-off, its own checks and its floorplan
 # check. Each part runs even when one before it failed.
 COMPACT_CHECKS := CHECKS_RESULTS=build/flow/results/asap7/ercolano/compact CHECK_VIEWS=build/views-compact \
-	CHECKS_WORK=build/checks-compact VIEW_MODES="func shift" FLAT_SHIFT_SDC="eco1_shift.sdc ercolano.sdc eco1_scan_en.sdc"
+	VIEW_CELL=ercolano_compact CHECKS_WORK=build/checks-compact VIEW_MODES="func shift" FLAT_SHIFT_SDC="eco1_shift.sdc ercolano.sdc eco1_scan_en.sdc"
 signoff-compact:
 	@status=0; \
 	$(MAKE) --no-print-directory compact-gds compact-views || status=1; \
@@ -374,6 +395,150 @@ compact-route: $(STAMPS)/compact_route.done
 compact-eco: $(STAMPS)/compact_eco.done
 compact-gds: $(STAMPS)/compact_gds.done
 
+# 1.2 GHz speed grade, ercolano_fast: the frozen RTL synthesized again at 833 ps in release 1.1's outline
+# with its pins and supply pins, as a flow variant of its own (results in .../ercolano/fast). Its stages
+# follow the compact derivative's, with the hooks of flow/fast/ where they differ.
+FAST_RESULTS := $(WORK)/results/asap7/ercolano/fast
+ORFS_FAST := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/fast/config.mk \
+	WORK_HOME=$(WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=fast
+FAST_SYNTH_INPUTS := $(RTL) flow/fast/config.mk flow/fast/repair.sdc flow/fast/period.sdc flow/config.mk \
+	flow/compact/repair.sdc flow/repair.sdc flow/ercolano.sdc
+FAST_FLOORPLAN_INPUTS := $(FLOORPLAN_INPUTS)
+FAST_CTS_INPUTS := flow/fast/cts_post.tcl flow/fast/cts_repair.tcl flow/fast/config.mk $(COMPACT_CTS_INPUTS)
+FAST_ECO_INPUTS := flow/fast/eco.tcl flow/fast/modes.tcl flow/eco_spef.tcl flow/fast/period.sdc flow/func.sdc \
+	flow/eco1_shift.sdc flow/eco1_scan_en.sdc flow/ercolano.sdc
+FAST_REPORT_INPUTS := flow/fast/report.tcl flow/compact/report.tcl flow/fast/modes.tcl signoff/checks/corner_libs.tcl
+FAST_PLACED_ODB := $(FAST_RESULTS)/3_place.odb
+FAST_GLOBAL_ODB := $(FAST_RESULTS)/3_3_place_gp.odb
+FAST_FINAL_ODB := $(FAST_RESULTS)/6_final.odb
+
+$(STAMPS)/fast_synth.sum: FORCE
+	$(call hash_inputs,$(FAST_SYNTH_INPUTS),DONT_USE_CELLS=$(DONT_USE) RTL=$(RTL))
+
+$(STAMPS)/fast_floorplan.sum: $(STAMPS)/fast_synth.done FORCE
+	$(call hash_inputs,$(STAMPS)/fast_synth.sum $(FAST_FLOORPLAN_INPUTS))
+
+$(STAMPS)/fast_global.sum: $(STAMPS)/fast_floorplan.done FORCE
+	$(call hash_inputs,$(STAMPS)/fast_floorplan.sum $(GLOBAL_INPUTS))
+
+$(STAMPS)/fast_place.sum: $(STAMPS)/fast_global.done FORCE
+	$(call hash_inputs,$(STAMPS)/fast_global.sum)
+
+$(STAMPS)/fast_cts.sum: $(STAMPS)/fast_place.done FORCE
+	$(call hash_inputs,$(STAMPS)/fast_place.sum $(FAST_CTS_INPUTS))
+
+$(STAMPS)/fast_synth.done: $(STAMPS)/fast_synth.sum
+	$(ORFS_FAST) clean_synth
+	$(ORFS_FAST) synth
+	touch $@
+
+$(STAMPS)/fast_floorplan.done: $(STAMPS)/fast_floorplan.sum
+	$(ORFS_FAST) do-floorplan
+	touch $@
+
+$(STAMPS)/fast_global.done: $(STAMPS)/fast_global.sum
+	$(ORFS_FAST) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/fast_place.done: $(STAMPS)/fast_place.sum
+	$(ORFS_FAST) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_FAST) do-3_6_place_repair_timing
+	cp $(FAST_RESULTS)/3_6_place_repair_timing.odb $(FAST_PLACED_ODB)
+	touch $@
+
+# The tree, then repair on it once more in a session of its own (flow/fast/cts_repair.tcl)
+$(STAMPS)/fast_cts.done: $(STAMPS)/fast_cts.sum
+	$(ORFS_FAST) do-4_1_cts do-4_cts
+	$(ORFS_FAST) run RUN_SCRIPT=$(CURDIR)/flow/fast/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+	touch $@
+
+$(STAMPS)/fast_route.sum: $(STAMPS)/fast_cts.done FORCE
+	$(call hash_inputs,$(STAMPS)/fast_cts.sum $(ROUTE_INPUTS))
+
+$(STAMPS)/fast_eco.sum: $(STAMPS)/fast_route.done FORCE
+	$(call hash_inputs,$(STAMPS)/fast_route.sum $(FAST_ECO_INPUTS))
+
+$(STAMPS)/fast_gds.sum: $(STAMPS)/fast_eco.done FORCE
+	$(call hash_inputs,$(STAMPS)/fast_eco.sum $(FAST_REPORT_INPUTS))
+
+$(STAMPS)/fast_route.done: $(STAMPS)/fast_route.sum
+	$(ORFS_FAST) do-5_1_grt
+	$(ORFS_FAST) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FAST_RESULTS)/5_route.odb $(FAST_RESULTS)/5_4_routed.odb
+	touch $@
+
+# The last fix on the routed database: flavour swaps of data cells in both modes, each mode read alone
+$(STAMPS)/fast_eco.done: $(STAMPS)/fast_eco.sum
+	$(ORFS_FAST) run RUN_SCRIPT=$(CURDIR)/flow/eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
+	$(ORFS_FAST) run RUN_SCRIPT=$(CURDIR)/flow/fast/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+# Final database, SPEF, netlist and GDS, and the flow's own report one corner a session, as for the
+# compact derivative
+$(STAMPS)/fast_gds.done: $(STAMPS)/fast_gds.sum
+	$(ORFS_FAST) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS_FAST) do-6_report SKIP_REPORT_METRICS=1
+	$(ORFS_FAST) do-gds
+	for corner in SS FF; do \
+		log=$(WORK)/logs/asap7/ercolano/fast/6_report_$$corner.log; \
+		REPORT_CORNER=$$corner REPORT_ODB=$(FAST_FINAL_ODB) REPORT_SPEF=$(FAST_RESULTS)/6_final.spef \
+			FLOW_HOME=$(FLOW_HOME) ERCOLANO_ROOT=$(CURDIR) openroad -exit -no_init -threads $(VIEWS_THREADS) \
+			flow/fast/report.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep '^Report ' $$log; \
+	done
+	touch $@
+
+# The grade's LEF view against a LEF abstract of release 1.0's floorplan, which has release 1.1's outline,
+# pins and supply pins (the two LEF files are the same bytes), so that a clean checkout needs no routed release
+.PHONY: check-dropin-fast
+check-dropin-fast: $(STAMPS)/floorplan.done
+	@work=build/checks-fast/dropin; mkdir -p $$work; \
+	DROPIN_LEF_ODB=$(RESULTS)/2_floorplan.odb DROPIN_LEF_OUT=$$work/reference.lef openroad -exit -no_init -threads 4 \
+		signoff/checks/dropin_lef.tcl > $$work/reference.log 2>&1 && test -s $$work/reference.lef || \
+		{ echo "FAIL drop-in: no LEF written from release 1.0's floorplan, see $$work/reference.log"; exit 1; }
+	$(MAKE) --no-print-directory check-dropin CHECKS_WORK=build/checks-fast \
+		DROPIN_REFERENCE_LEF=build/checks-fast/dropin/reference.lef DROPIN_LEF=build/views-fast/ercolano_fast.lef
+
+# The grade from a clean checkout to its views, its sign-off, its own checks at its period, the drop-in
+# check and the floorplan check. Each part runs even when one before it failed. 'make check-view-parts'
+# reads the views of all three parts together once each is built.
+FAST_CHECKS := CHECKS_RESULTS=build/flow/results/asap7/ercolano/fast CHECK_VIEWS=build/views-fast \
+	VIEW_CELL=ercolano_fast CHECKS_WORK=build/checks-fast VIEW_MODES="func shift" \
+	FLAT_FUNC_SDC="fast/period.sdc func.sdc ercolano.sdc" FLAT_SHIFT_SDC="eco1_shift.sdc ercolano.sdc eco1_scan_en.sdc"
+.PHONY: signoff-fast
+signoff-fast:
+	@status=0; \
+	$(MAKE) --no-print-directory fast-gds fast-views || status=1; \
+	signoff run signoff/ercolano_fast.toml --out build/signoff-fast || status=1; \
+	$(MAKE) --no-print-directory own-checks $(FAST_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-dropin-fast || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_VARIANT=fast CHECK_ODB=$(FAST_FINAL_ODB) || status=1; \
+	exit $$status
+
+# Trials are judged at global route: this runs it on the built tree without a stamp
+.PHONY: fast-synth fast-floorplan fast-global fast-place fast-cts fast-grt fast-route fast-eco fast-gds
+fast-synth: $(STAMPS)/fast_synth.done
+fast-floorplan: $(STAMPS)/fast_floorplan.done
+fast-global: $(STAMPS)/fast_global.done
+fast-place: $(STAMPS)/fast_place.done
+fast-cts: $(STAMPS)/fast_cts.done
+fast-route: $(STAMPS)/fast_route.done
+fast-eco: $(STAMPS)/fast_eco.done
+fast-gds: $(STAMPS)/fast_gds.done
+fast-grt: $(STAMPS)/fast_cts.done
+	$(ORFS_FAST) do-5_1_grt
+
+# The figures of a trial of the grade (TRIAL_STAGE: place, cts or grt): each path family's worst setup slack at
+# SS, SLVT share, standard cell area, hold buffers, and at global route the overflow and a congestion map
+# written to TRIAL_PNG and reduced for runs/
+TRIAL_STAGE ?= place
+FAST_TRIAL_PNG ?= runs/fast-trial.png
+.PHONY: fast-trial
+fast-trial:
+	TRIAL_STAGE=$(TRIAL_STAGE) TRIAL_PNG=$(CURDIR)/build/trial-fast.png QT_QPA_PLATFORM=offscreen $(ORFS_FAST) run \
+		RUN_SCRIPT=$(CURDIR)/flow/fast/trial.tcl RUN_LOG_NAME_STEM=trial_$(TRIAL_STAGE) | grep -E '^(Trial|Total |M[2-7] )'
+	if [ $(TRIAL_STAGE) = grt ]; then convert build/trial-fast.png -resize 60% -colors 128 $(FAST_TRIAL_PNG); fi
+
 # What CI runs: the flow through global placement, then the constraint, macro and supply checks
 ci-place: global
 	CHECK_ODB=$(GLOBAL_ODB) CHECK_MODE=func $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func
@@ -404,7 +569,7 @@ picture-compact: compact-gds
 
 CHECK_ODB ?= $(PLACED_ODB)
 CHECK_VARIANT ?= base
-CHECK_ORFS = $(if $(filter compact,$(CHECK_VARIANT)),$(ORFS_COMPACT),$(ORFS))
+CHECK_ORFS = $(if $(filter compact,$(CHECK_VARIANT)),$(ORFS_COMPACT),$(if $(filter fast,$(CHECK_VARIANT)),$(ORFS_FAST),$(ORFS)))
 check-floorplan:
 	CHECK_VARIANT=$(CHECK_VARIANT) CHECK_ODB=$(CHECK_ODB) $(CHECK_ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -453,19 +618,34 @@ ci-place-compact: compact-global
 early-compact:
 	signoff run signoff/ercolano_compact.toml --early $(COMPACT_GLOBAL_ODB) --out build/signoff-early-compact
 
+# What CI runs for the speed grade: its placement through global placement, the constraint, macro and supply
+# checks, sign-off's early checks and its floorplan check
+ci-place-fast: fast-global
+	CHECK_ODB=$(FAST_GLOBAL_ODB) CHECK_MODE=func $(ORFS_FAST) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl \
+		RUN_LOG_NAME_STEM=check_place_func
+	CHECK_ODB=$(FAST_GLOBAL_ODB) CHECK_MODE=shift $(ORFS_FAST) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl \
+		RUN_LOG_NAME_STEM=check_place_shift
+
+early-fast:
+	signoff run signoff/ercolano_fast.toml --early $(FAST_GLOBAL_ODB) --out build/signoff-early-fast
+
 # Each part runs even when one before it failed, and the last line counts them. The bench, the proof and
-# synthesis come first; then release 1.0's placement and the compact one run side by side, seven threads
-# each, their output kept apart and shown after both have ended.
+# synthesis come first; then release 1.0's placement, the compact one and the grade's run side by side, five
+# threads each, their output kept apart and shown after all three have ended. The drop-in check compares the
+# grade's pins with release 1.0's once both placements exist, and must fail on a pin moved by one track.
 CI_FIRST := bench formal-emitter synth
 CI_BASE := ci-place "early EARLY_ODB=$(GLOBAL_ODB)" "check-floorplan CHECK_ODB=$(GLOBAL_ODB)"
 CI_COMPACT := ci-place-compact early-compact "check-floorplan CHECK_VARIANT=compact CHECK_ODB=$(COMPACT_GLOBAL_ODB)" \
 	check-floorplan-bad
+CI_FAST := ci-place-fast early-fast "check-floorplan CHECK_VARIANT=fast CHECK_ODB=$(FAST_GLOBAL_ODB)"
+CI_LAST := check-dropin-placed "check-dropin-bad DROPIN_REFERENCE_LEF=build/checks/dropin-placed/reference.lef"
+CI_THREADS := 5
 ci:
 	@mkdir -p build/ci; rm -f build/ci/*; \
 	steps() { \
 		list=$$1; shift; passed=0; failed=0; \
 		for step in "$$@"; do \
-			if $(MAKE) --no-print-directory $$step THREADS=7; then passed=$$((passed + 1)); \
+			if $(MAKE) --no-print-directory $$step THREADS=$(CI_THREADS); then passed=$$((passed + 1)); \
 			else failed=$$((failed + 1)); echo "ci: make $$step failed"; fi; \
 		done; \
 		echo "$$passed $$failed" > build/ci/$$list.count; \
@@ -473,10 +653,13 @@ ci:
 	steps first $(CI_FIRST); \
 	steps base $(CI_BASE) > build/ci/base.log 2>&1 & \
 	steps compact $(CI_COMPACT) > build/ci/compact.log 2>&1 & \
+	steps fast $(CI_FAST) > build/ci/fast.log 2>&1 & \
 	wait; \
-	for list in base compact; do echo "===== ci: $$list placement"; cat build/ci/$$list.log; done; \
+	for list in base compact fast; do echo "===== ci: $$list placement"; cat build/ci/$$list.log; done; \
+	echo "===== ci: drop-in"; \
+	steps last $(CI_LAST); \
 	passed=0; failed=0; \
-	for list in first base compact; do \
+	for list in first base compact fast last; do \
 		if [ -f build/ci/$$list.count ]; then read p f < build/ci/$$list.count; else p=0; f=1; echo "ci: no count from $$list"; fi; \
 		passed=$$((passed + p)); failed=$$((failed + f)); \
 	done; \

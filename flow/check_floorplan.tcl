@@ -1,5 +1,5 @@
 # Floorplan and scan targets on a placed database (CHECK_ODB) or DEF (CHECK_DEF), for release 1.0's floorplan
-# or, with CHECK_VARIANT=compact, for the compact derivative's
+# or, with CHECK_VARIANT=compact or fast, for the compact derivative's or the 1.2 GHz speed grade's
 
 if {[info exists ::env(CHECK_DEF)]} {
   read_lef $::env(TECH_LEF)
@@ -18,7 +18,7 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures 0
 set variant [expr {[info exists ::env(CHECK_VARIANT)] ? $::env(CHECK_VARIANT) : "base"}]
-if {$variant ni {base compact}} { error "CHECK_VARIANT is '$variant', not base or compact" }
+if {$variant ni {base compact fast}} { error "CHECK_VARIANT is '$variant', not base, compact or fast" }
 
 proc result {ok message} {
   global failures
@@ -47,7 +47,7 @@ proc macro_in {wrapper} {
 puts "Checking $checked against the $variant floorplan"
 
 # Utilization at the floorplan: synthesized cells with their scan twins, and macros, over the core,
-# 56% within half a point (the compact derivative: 65%)
+# 56% within half a point (the compact derivative: 65%, the speed grade: at most 58%)
 set synthesized [odb::dbDatabase_create]
 odb::read_db $synthesized $::env(RESULTS_DIR)/1_synth.odb
 set area 0.0
@@ -60,9 +60,13 @@ foreach inst [[[$synthesized getChip] getBlock] getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $area / $core_area}]
-set planned_utilization [expr {$variant eq "compact" ? 65.0 : 56.0}]
-result [expr {abs($utilization - $planned_utilization) <= 0.5}] \
-  [format "utilization at the floorplan %.2f%% (%.0f%% within 0.5)" $utilization $planned_utilization]
+if {$variant eq "fast"} {
+  result [expr {$utilization <= 58.0}] [format "utilization at the floorplan %.2f%% (at most 58%%)" $utilization]
+} else {
+  set planned_utilization [expr {$variant eq "compact" ? 65.0 : 56.0}]
+  result [expr {abs($utilization - $planned_utilization) <= 0.5}] \
+    [format "utilization at the floorplan %.2f%% (%.0f%% within 0.5)" $utilization $planned_utilization]
+}
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -81,14 +85,19 @@ result [expr {abs([$core dy] - 1.6 * [$core dx]) <= $row_height}] \
 result [expr {[$core dx] % $site_width == 0 && [$core dy] % $row_height == 0}] "core on the site grid"
 
 # The compact outline is held exactly: half a point of utilization spans outlines that fail the goal on die
-# area, where one row or two sites more already do (the specification, section Compact derivative).
-if {$variant eq "compact"} {
-  set planned [list 1908 611 0.540 0.540 104.112 166.050]
+# area, where one row or two sites more already do (the specification, section Compact derivative). The
+# speed grade must fit release 1.1's place in the chip, so it holds release 1.0's outline exactly.
+set outlines [dict create compact {1908 611 0.540 0.540 104.112 166.050} fast {2055 658 0.540 0.540 112.050 178.740}]
+if {[dict exists $outlines $variant]} {
+  set planned [dict get $outlines $variant]
   set found [list [expr {[$core dx] / $site_width}] [expr {[$core dy] / $row_height}] [microns [$core xMin]] \
     [microns [$core yMin]] [microns [$die dx]] [microns [$die dy]]]
+  lassign $planned sites rows x y width height
   result [expr {$found eq $planned && [$die xMin] == 0 && [$die yMin] == 0}] \
-    "compact outline: core of [lindex $found 0] sites by [lindex $found 1] rows from ([lindex $found 2], [lindex $found 3]),\
- die [lindex $found 4] x [lindex $found 5] um (planned 1908 by 611 from (0.540, 0.540), die 104.112 x 166.050)"
+    "$variant outline: core of [lindex $found 0] sites by [lindex $found 1] rows from ([lindex $found 2], [lindex $found 3]),\
+ die [lindex $found 4] x [lindex $found 5] um (planned $sites by $rows from ($x, $y), die $width x $height)"
+}
+if {$variant eq "compact"} {
   puts [format "NOTE die area %.1f um2 (goal at most 17,300)" [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
 }
 
@@ -110,6 +119,45 @@ set compact_macros [dict create \
   u_shot0 {0.540 38.640 MY east} u_shot1 {86.832 38.640 R0 west} \
   u_density {28.296 0.576 MY east} u_tag0 {43.686 46.752 R0 west} u_tag1 {52.056 46.752 MY east}]
 if {$variant eq "compact"} { set macros $compact_macros }
+
+# The speed grade's table is its macro script (MACRO_PLACEMENT_TCL), run again on this database, so that its
+# numbers live in one place. odb refuses to move a FIRM macro, so each is released first and put back as
+# found afterwards. The script runs in a proc of its own namespace, because it defines its own macro_in and
+# sets variables that this check uses. Signal pins face east in MY and R180, since the fakeram pins are on
+# the west edge in R0.
+if {$variant eq "fast"} {
+  set script $::env(MACRO_PLACEMENT_TCL)
+  set own_script $::env(ERCOLANO_ROOT)/flow/fast/macros.tcl
+  if {[file exists $own_script]} {
+    result [expr {[file normalize $script] eq [file normalize $own_script]}] \
+      "the grade's macros placed by flow/fast/macros.tcl, which exists (MACRO_PLACEMENT_TCL is $script)"
+  }
+  set found_macros [dict create]
+  dict for {wrapper plan} $macros {
+    set inst [macro_in $wrapper]
+    if {$inst eq ""} continue
+    dict set found_macros $wrapper [list $inst [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    $inst setPlacementStatus PLACED
+  }
+  namespace eval ::planned_macros { proc run {script} { source $script } }
+  if {[catch {::planned_macros::run $script} message]} {
+    result 0 "macro table from $script: $message"
+  }
+  dict for {wrapper plan} $macros {
+    dict set macros $wrapper {none none none none}
+  }
+  dict for {wrapper found} $found_macros {
+    lassign $found inst location orient status
+    set box [$inst getBBox]
+    set planned_orient [$inst getOrient]
+    dict set macros $wrapper [list [microns [$box xMin]] [microns [$box yMin]] $planned_orient \
+      [expr {$planned_orient in {MY R180} ? "east" : "west"}]]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+  }
+}
 set boxes [dict create]
 dict for {wrapper plan} $macros {
   set inst [macro_in $wrapper]
@@ -123,7 +171,7 @@ dict for {wrapper plan} $macros {
   if {![dict exists $boxes $wrapper]} continue
   set inst [macro_in $wrapper]
   set box [dict get $boxes $wrapper]
-  if {$variant eq "compact"} {
+  if {$variant in {compact fast}} {
     lassign $plan x y orient facing
     result [expr {[microns [$box xMin]] == $x && [microns [$box yMin]] == $y}] \
       "$wrapper at [microns [$box xMin]] [microns [$box yMin]] (planned $x $y)"

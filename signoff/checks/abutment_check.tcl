@@ -5,10 +5,11 @@ set corner $::env(ABUTMENT_CORNER)
 set mode [expr {[info exists ::env(ABUTMENT_MODE)] ? $::env(ABUTMENT_MODE) : "func"}]
 set work [expr {[info exists ::env(ABUTMENT_WORK)] ? $::env(ABUTMENT_WORK) : "build/checks/abutment"}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set lef $views/ercolano.lef
-set pin_order $views/ercolano_chain_pins.txt
-set late $views/ercolano_${corner}_late.lib
-set early $views/ercolano_${corner}_early.lib
+set cell [expr {[info exists ::env(VIEW_CELL)] && $::env(VIEW_CELL) ne "" ? $::env(VIEW_CELL) : "ercolano"}]
+set lef $views/$cell.lef
+set pin_order $views/${cell}_chain_pins.txt
+set late $views/${cell}_${corner}_late.lib
+set early $views/${cell}_${corner}_early.lib
 
 # Scan shift is timed from its own views when VIEW_MODES names shift, or when it is unset and the views
 # are there. Otherwise it is timed from the functional views.
@@ -17,8 +18,8 @@ if {$mode ni {func shift}} {
   exit 1
 }
 set modes [expr {[info exists ::env(VIEW_MODES)] ? [string trim $::env(VIEW_MODES)] : ""}]
-set shift_late $views/ercolano_shift_${corner}_late.lib
-set shift_early $views/ercolano_shift_${corner}_early.lib
+set shift_late $views/${cell}_shift_${corner}_late.lib
+set shift_early $views/${cell}_shift_${corner}_early.lib
 set shift_found [expr {[file exists $shift_late] || [file exists $shift_early]}]
 if {$mode eq "shift" && ("shift" in $modes || ($modes eq "" && $shift_found))} {
   set late $shift_late
@@ -32,6 +33,24 @@ foreach file [list $lef $pin_order $late $early] {
     exit 1
   }
 }
+
+# Period of clk: in func the part's own, from its functional SDC view, and in shift the tester's 100 MHz
+set period 10000
+set origin ", the scan shift rate"
+if {$mode eq "func"} {
+  source [file dirname [info script]]/clk_period.tcl
+  if {[catch {constraint_clk_period [list $views/${cell}_func.sdc]} period] || [catch clk_period_override override]} {
+    puts "FAIL abutment at $corner in func: [expr {[info exists override] ? $override : $period}]"
+    exit 1
+  }
+  set origin " from ${cell}_func.sdc"
+  if {$override ne ""} {
+    set origin [format " from CHECK_CLK_PERIOD, where %s gives %g ps" ${cell}_func.sdc $period]
+    set period $override
+  }
+}
+puts [format "NOTE %s %s: clk period %g ps%s" $corner $mode $period $origin]
+
 file mkdir $work
 set failures 0
 
@@ -44,8 +63,8 @@ puts $file "  input clk;"
 puts $file "  input \[70:0\] chain_in;"
 puts $file "  output \[70:0\] chain_out;"
 puts $file "  wire \[70:0\] seam;"
-puts $file "  ercolano u_west (.clk(clk), .chain_in(chain_in), .chain_out(seam));"
-puts $file "  ercolano u_east (.clk(clk), .chain_in(seam), .chain_out(chain_out));"
+puts $file "  $cell u_west (.clk(clk), .chain_in(chain_in), .chain_out(seam));"
+puts $file "  $cell u_east (.clk(clk), .chain_in(seam), .chain_out(chain_out));"
 puts $file "endmodule"
 close $file
 
@@ -60,7 +79,7 @@ set library [get_name [get_libs *_late]]
 # Both copies in R0, the east one a die width to the east
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster ercolano]
+set master [[ord::get_db] findMaster $cell]
 set width [$master getWidth]
 set height [$master getHeight]
 $block setDieArea [odb::new_Rect 0 0 [expr {2 * $width}] $height]
@@ -183,7 +202,7 @@ if {$mode eq "func"} {
 # takes the specification's 2 fF of chain load.
 set wires {}
 for {set bit 0} {$bit < 71} {incr bit} {
-  set pin_capacitance [get_property [get_lib_pins "$library/ercolano/chain_in\[$bit\]"] capacitance]
+  set pin_capacitance [get_property [get_lib_pins "$library/$cell/chain_in\[$bit\]"] capacitance]
   set wire [expr {max(0.0, 2.0 - $pin_capacitance)}]
   set_load -max $wire [get_nets "seam\[$bit\]"]
   lappend wires $wire
@@ -191,7 +210,6 @@ for {set bit 0} {$bit < 71} {incr bit} {
 puts [format "NOTE %s: %.2f to %.2f fF of wire on the seam bits for setup" $corner \
   [tcl::mathfunc::min {*}$wires] [tcl::mathfunc::max {*}$wires]]
 
-set period [expr {$mode eq "shift" ? 10000 : 909}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -4,9 +4,11 @@ set script [file normalize [info script]]
 set root [file normalize [file dirname $script]/../..]
 set limit [expr {[info exists ::env(BOUNDARY_LIMIT_PS)] ? $::env(BOUNDARY_LIMIT_PS) : 10.0}]
 set threads [expr {[info exists ::env(BOUNDARY_THREADS)] ? $::env(BOUNDARY_THREADS) : 4}]
+set cell [expr {[info exists ::env(VIEW_CELL)] && $::env(VIEW_CELL) ne "" ? $::env(VIEW_CELL) : "ercolano"}]
 
 # Probe constraints, the same in both sessions: the mode's clocks and case analysis, no driver, the
-# specification's loads. In scan shift scan_en is free and the scan ports are timed too.
+# specification's loads. In scan shift scan_en is free and the scan ports are timed too. The driver gives
+# clk's functional period in BOUNDARY_CLK_PERIOD.
 proc constrain {mode} {
   if {$mode eq "shift"} {
     create_clock -name clk -period 10000 [get_ports clk]
@@ -22,7 +24,7 @@ proc constrain {mode} {
     set_input_delay 0 -clock clk [get_ports scan_en]
     set_input_delay 0 -clock hclk -add_delay [get_ports scan_en]
   } else {
-    create_clock -name clk -period 909 [get_ports clk]
+    create_clock -name clk -period $::env(BOUNDARY_CLK_PERIOD) [get_ports clk]
     create_clock -name hclk -period 4000 [get_ports hclk]
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
@@ -105,7 +107,7 @@ if {[info exists ::env(BOUNDARY_SESSION)] && $::env(BOUNDARY_SESSION) eq "flat"}
     puts $wrapper "  $direction [expr {$high eq "" ? "" : "\[$high:0\] "}]$name;"
     lappend connections ".$name\($name\)"
   }
-  puts $wrapper "  ercolano u_block ([join $connections {, }]);"
+  puts $wrapper "  $cell u_block ([join $connections {, }]);"
   puts $wrapper "endmodule"
   close $wrapper
 
@@ -249,6 +251,26 @@ foreach mode $modes {
       }
     }
   }
+
+# Period of clk in func from the part's functional constraints, as the flow reads them
+if {"func" in $modes} {
+  source $root/signoff/checks/clk_period.tcl
+  set files [expr {[info exists ::env(BOUNDARY_FUNC_SDC)] ? [string trim $::env(BOUNDARY_FUNC_SDC)] : ""}]
+  if {$files eq ""} { set files {func.sdc ercolano.sdc} }
+  if {[catch {constraint_clk_period [lmap file $files { set file $root/flow/$file }]} period] ||
+      [catch clk_period_override override]} {
+    puts "FAIL boundary: [expr {[info exists override] ? $override : $period}]"
+    exit 1
+  }
+  set origin "from [join $files { }]"
+  if {$override ne ""} {
+    set origin [format "from CHECK_CLK_PERIOD, where %s gives %g ps" [join $files { }] $period]
+    set period $override
+  }
+  set ::env(BOUNDARY_CLK_PERIOD) $period
+  puts [format "NOTE boundary: clk period %g ps in func %s" $period $origin]
+}
+if {"shift" in $modes} { puts "NOTE boundary: clk period 10000 ps in shift, the scan shift rate" }
 
   set failures 0
   set checks {"setup rise" "setup fall" "hold rise" "hold fall"}

@@ -14,6 +14,19 @@ set modes {func shift}
 set copies {west east}
 set views {alone flat}
 
+# Each mode's constraint files in flow/, release 1.0's unless FLAT_FUNC_SDC or FLAT_SHIFT_SDC names others
+set mode_files [dict create]
+foreach name $modes {
+  set setting FLAT_[string toupper $name]_SDC
+  set files [expr {[info exists ::env($setting)] ? [string trim $::env($setting)] : ""}]
+  dict set mode_files $name [expr {$files eq "" ? [list $name.sdc ercolano.sdc] : $files}]
+}
+source $root/signoff/checks/clk_period.tcl
+if {[catch clk_period_override override]} {
+  puts "FAIL flat at $corner: $override"
+  exit 1
+}
+
 # Block ports as {name direction high}, high empty for a single bit
 proc block_ports {text} {
   set ports {}
@@ -118,10 +131,13 @@ if {[info exists ::env(FLAT_SESSION)]} {
   # Constraints
   # The budgets count from the mean clock arrival, which sdc.tcl measures on the propagated tree.
   set ::clock_tree_built 1
-  # FLAT_SHIFT_SDC names the shift mode's files where they differ from release 1.0's, as in release 1.1.
-  set files [list $mode.sdc ercolano.sdc]
-  if {$mode eq "shift" && [info exists ::env(FLAT_SHIFT_SDC)] && $::env(FLAT_SHIFT_SDC) ne ""} {
-    set files $::env(FLAT_SHIFT_SDC)
+  set files [dict get $mode_files $mode]
+
+  # CHECK_CLK_PERIOD stands in for clk's period in func. ::clk_period is held at it, so that every budget
+  # that the files derive from the period follows too.
+  if {$mode eq "func" && $override ne ""} {
+    set ::clk_period $override
+    trace add variable ::clk_period write [list apply {{value args} { set ::clk_period $value }} $override]
   }
   if {$view eq "alone"} {
     foreach file $files { uplevel #0 [list source $root/flow/$file] }
@@ -181,6 +197,12 @@ if {[info exists ::env(FLAT_SESSION)]} {
       }
     }
   }
+  set clock [get_clocks -quiet clk]
+  if {![llength $clock]} {
+    puts "ERROR no clock clk from [join $files { }]"
+    exit 1
+  }
+  puts "FIGURE period [get_property $clock period]"
 
   # As in sign-off, the parasitics are read again after the constraints, because a load set after the
   # first arrival reaches its net's reduced model only then. In the pair only the port nets carry one.
@@ -327,6 +349,26 @@ foreach word $bad {
     exit 1
   }
 }
+
+# Period of clk in each mode from its files, as the sessions will read them
+set periods [dict create]
+foreach mode $modes {
+  set files [dict get $mode_files $mode]
+  if {[catch {constraint_clk_period [lmap file $files { set file $root/flow/$file }]} period]} {
+    puts "FAIL flat at $corner in $mode: $period"
+    dict set periods $mode ""
+    continue
+  }
+  set origin "from [join $files { }]"
+  if {$mode eq "func" && $override ne ""} {
+    set origin [format "from CHECK_CLK_PERIOD, where %s gives %g ps" [join $files { }] $period]
+    set period $override
+  }
+  dict set periods $mode $period
+  puts [format "NOTE %s %s: clk period %g ps %s" $corner $mode $period $origin]
+}
+if {"" in [dict values $periods]} { exit 1 }
+
 file mkdir $work/liberty
 set ports [stand_in_database $netlist]
 if {![llength $ports]} {
@@ -544,7 +586,7 @@ foreach session $sessions {
   set file [open $log]
   set ended 0
   foreach line [split [read $file] \n] {
-    if {[regexp {^FIGURE (annotation|endpoints) (.*)$} $line -> name values]} {
+    if {[regexp {^FIGURE (annotation|endpoints|period) (.*)$} $line -> name values]} {
       dict set figures $mode $view $name $values
     } elseif {[regexp {^FIGURE total (setup|hold) (\S+)$} $line -> check slack]} {
       dict set figures $mode $view total $check $slack
@@ -607,6 +649,14 @@ foreach mode $modes {
   }
   set alone [dict get $figures $mode alone]
   set flat [dict get $figures $mode flat]
+
+  # The sessions' clk against the files' period
+  foreach view $views {
+    set timed [expr {[dict exists $figures $mode $view period] ? [dict get $figures $mode $view period] : "none"}]
+    if {![string is double -strict $timed] || abs($timed - [dict get $periods $mode]) > 0.01} {
+      lappend errors [format "the %s session timed clk at %s ps, not at %g ps" $view $timed [dict get $periods $mode]]
+    }
+  }
 
   # Parasitics: the pair may leave out only the block's own unconnected drivers, in each copy, and the
   # chip's two nets into the clock drivers, which have no wire here

@@ -1,13 +1,19 @@
 # Hand-off views against the routed layout and against each other
 
 set views $::env(CHECK_VIEWS)
+set cell [expr {[info exists ::env(VIEW_CELL)] && $::env(VIEW_CELL) ne "" ? $::env(VIEW_CELL) : "ercolano"}]
+set modes [expr {[info exists ::env(VIEW_MODES)] ? [string trim $::env(VIEW_MODES)] : ""}]
 set misses {}
 set notes {}
 proc miss {text} { lappend ::misses $text }
 
 set corners {SS TT FF}
-set files [list ercolano.lef ercolano.v ercolano.gds ercolano.spef ercolano_func.sdc ercolano_shift.sdc ercolano_chain_pins.txt]
-foreach corner $corners { lappend files ercolano_${corner}_late.lib ercolano_${corner}_early.lib }
+set files [lmap suffix {.lef .v .gds .spef _func.sdc _shift.sdc _chain_pins.txt} { string cat $cell $suffix }]
+foreach corner $corners { lappend files ${cell}_${corner}_late.lib ${cell}_${corner}_early.lib }
+# The shift views where VIEW_MODES names shift, or where it is empty and they are there
+if {"shift" in $modes || ($modes eq "" && [llength [glob -nocomplain $views/${cell}_shift_*.lib]])} {
+  foreach corner $corners { lappend files ${cell}_shift_${corner}_late.lib ${cell}_shift_${corner}_early.lib }
+}
 foreach file $files {
   if {![file exists $views/$file] || [file size $views/$file] == 0} {
     puts "FAIL views: no $views/$file; the views are written by 'make views'"
@@ -19,15 +25,15 @@ read_db $::env(VIEWS_CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-read_lef $views/ercolano.lef
+read_lef $views/$cell.lef
 set master ""
 foreach lib [[ord::get_db] getLibs] {
-  if {[file rootname [$lib getName]] eq "ercolano" || [$lib getName] eq "ercolano.lef"} {
-    set master [$lib findMaster ercolano]
+  if {[file rootname [$lib getName]] eq $cell || [$lib getName] eq "$cell.lef"} {
+    set master [$lib findMaster $cell]
   }
 }
 if {$master eq "" || $master eq "NULL"} {
-  puts "FAIL views: $views/ercolano.lef has no macro ercolano"
+  puts "FAIL views: $views/$cell.lef has no macro $cell"
   exit 1
 }
 proc um {value} { format %.3f [expr {$value / double($::dbu)}] }
@@ -125,7 +131,7 @@ proc read_view {path} {
   foreach line [split $text "\n"] {
     if {[regexp {^\s*cell\s*\("?(\w+)"?\)} $line -> cell]} {
       incr cells
-      if {$cell ne "ercolano"} { miss "[file tail $path]: cell $cell, ercolano expected" }
+      if {$cell ne $::cell} { miss "[file tail $path]: cell $cell, $::cell expected" }
     } elseif {[regexp {^\s*area\s*:\s*([0-9.eE+-]+)\s*;} $line -> area]} {
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set awaiting 1
@@ -144,11 +150,11 @@ proc read_view {path} {
   return [list $pins $tables $area]
 }
 foreach corner $corners {
-  set late [read_view $views/ercolano_${corner}_late.lib]
-  set early [read_view $views/ercolano_${corner}_early.lib]
+  set late [read_view $views/${cell}_${corner}_late.lib]
+  set early [read_view $views/${cell}_${corner}_early.lib]
   foreach side {late early} view [list $late $early] {
     lassign $view pins tables area
-    set name ercolano_${corner}_$side.lib
+    set name ${cell}_${corner}_$side.lib
     if {$area eq "" || abs($area - $die_area) > 0.01} { miss "$name: area $area um2, the die has [format %.3f $die_area]" }
     dict for {pin direction} $signals {
       if {![dict exists $pins $pin]} {
@@ -166,7 +172,7 @@ foreach corner $corners {
   lassign $late late_pins late_tables
   lassign $early early_pins early_tables
   if {[lsort [dict keys $late_tables]] ne [lsort [dict keys $early_tables]]} {
-    miss "ercolano_${corner}_early.lib and ercolano_${corner}_late.lib have different arcs"
+    miss "${cell}_${corner}_early.lib and ${cell}_${corner}_late.lib have different arcs"
     continue
   }
   set moved 0
@@ -177,26 +183,26 @@ foreach corner $corners {
     if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}} {
       foreach value $values early_value $early_values {
         if {$early_value > $value + 1e-3} {
-          miss "ercolano_${corner}_early.lib: $pin $table $early_value ps, later than the late view's $value"
+          miss "${cell}_${corner}_early.lib: $pin $table $early_value ps, later than the late view's $value"
           break
         }
         set largest [expr {max($largest, $value - $early_value)}]
       }
       incr moved
     } elseif {$values ne $early_values} {
-      miss "ercolano_${corner}_early.lib: $pin $type $table differs from the late view"
+      miss "${cell}_${corner}_early.lib: $pin $type $table differs from the late view"
     }
   }
   lappend notes [format "%s: %d clock-to-output tables, early up to %.1f ps before late" $corner $moved $largest]
 }
 
 # Netlist ports
-set file [open $views/ercolano.v]
+set file [open $views/$cell.v]
 set ports [dict create]
 set inside 0
 while {[gets $file line] >= 0} {
   if {[regexp {^\s*module\s+(\w+)} $line -> module]} {
-    set inside [expr {$module eq "ercolano"}]
+    set inside [expr {$module eq $cell}]
   } elseif {$inside && [regexp {^\s*endmodule} $line]} {
     break
   } elseif {$inside && [regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;} $line -> direction high low name]} {
@@ -208,30 +214,64 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-if {![dict size $ports]} { miss "ercolano.v: no ports of module ercolano" }
+if {![dict size $ports]} { miss "$cell.v: no ports of module $cell" }
 dict for {pin direction} $signals {
-  if {![dict exists $ports $pin] || [dict get $ports $pin] ne $direction} { miss "ercolano.v: port $pin is not an $direction" }
+  if {![dict exists $ports $pin] || [dict get $ports $pin] ne $direction} { miss "$cell.v: port $pin is not an $direction" }
 }
 dict for {pin direction} $ports {
-  if {![dict exists $signals $pin] && $pin ni {VDD VSS}} { miss "ercolano.v: port $pin is not a LEF signal pin" }
+  if {![dict exists $signals $pin] && $pin ni {VDD VSS}} { miss "$cell.v: port $pin is not a LEF signal pin" }
 }
 
 # Mode constraints: the clocks of each mode
-foreach {mode clk hclk} {func 909 4000 shift 10000 10000} {
-  set file [open $views/ercolano_$mode.sdc]
+# The functional periods are the part's own, so they are taken from the SDC that the flow wrote beside
+# the database (909 ps for clk in release 1.1, 833 ps in the 1.2 GHz grade).
+proc clock_periods {path} {
+  set file [open $path]
   set text [read $file]
   close $file
-  foreach {clock period} [list clk $clk hclk $hclk] {
-    if {![regexp "create_clock -name $clock -period (\[0-9.\]+) \\\[get_ports \\{$clock\\}\\\]" $text -> found] || $found != $period} {
-      miss "ercolano_$mode.sdc: $clock is not a $period ps clock on its port"
+  set periods {}
+  foreach clock {clk hclk} {
+    if {[regexp "create_clock -name $clock -period (\[0-9.\]+) \\\[get_ports \\{$clock\\}\\\]" $text -> found]} {
+      lappend periods $found
+    } else {
+      lappend periods ""
     }
   }
-  if {![regexp {set_propagated_clock} $text]} { miss "ercolano_$mode.sdc: clocks not propagated" }
+  return [list $periods [regexp {set_propagated_clock} $text]]
+}
+set database_sdc [file rootname $::env(VIEWS_CHECK_ODB)].sdc
+if {![file exists $database_sdc] || "" in [lindex [clock_periods $database_sdc] 0]} {
+  puts "FAIL views: no clk and hclk clocks in $database_sdc, which gives the functional periods"
+  exit 1
+}
+lassign [lindex [clock_periods $database_sdc] 0] clk hclk
+lappend notes "functional periods $clk and $hclk ps from [file tail $database_sdc]"
+foreach {mode periods} [list func [list $clk $hclk] shift {10000 10000}] {
+  lassign [clock_periods $views/${cell}_$mode.sdc] found propagated
+  foreach clock {clk hclk} period $periods value $found {
+    if {$value eq "" || $value != $period} { miss "${cell}_$mode.sdc: $clock is not a $period ps clock on its port" }
+  }
+  if {!$propagated} { miss "${cell}_$mode.sdc: clocks not propagated" }
+}
+
+# Every Liberty view read by OpenSTA and by Yosys, each file in a session of its own
+# Read together, OpenSTA holds each further library's cell against the first one's and warns of every arc
+# that the shift views add. sta exits with 0 after an error, so its output is judged.
+set libraries [lsearch -all -inline -glob $files *.lib]
+foreach file $libraries {
+  set commands "read_liberty $views/$file\nputs \"cells \[llength \[get_lib_cells */*\]\]\"\n"
+  if {[catch {exec sta -no_init -no_splash -exit << $commands 2>@1} output]
+      || ![regexp -line {^cells 1$} $output] || [regexp -line {^(Warning|Error)} $output]} {
+    miss "$file: OpenSTA does not read it cleanly: [lindex [split [string trim $output] \n] 0]"
+  }
+  if {[catch {exec yosys -q -p "read_liberty -lib $views/$file" 2>@1} output]} {
+    miss "$file: Yosys does not read it: [lindex [split [string trim $output] \n] 0]"
+  }
 }
 
 foreach note $notes { puts "NOTE views: $note" }
 foreach text [lrange $misses 0 19] { puts "  $text" }
 set status [expr {[llength $misses] ? "FAIL" : "PASS"}]
-puts [format "%s views: LEF %s x %s um with %d pins against the layout, %d Liberty views, netlist and SDC, %d misses" \
-  $status [um [$master getWidth]] [um [$master getHeight]] [dict size $lef_pins] [expr {2 * [llength $corners]}] [llength $misses]]
+puts [format "%s views of %s: LEF %s x %s um with %d pins against the layout, %d Liberty views, netlist and SDC, %d misses" \
+  $status $cell [um [$master getWidth]] [um [$master getHeight]] [dict size $lef_pins] [llength $libraries] [llength $misses]]
 exit [expr {$status eq "PASS" ? 0 : 1}]
