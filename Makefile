@@ -689,13 +689,19 @@ signoff:
 # The project's own checks beside sign-off: scan shift, reset, clock tree, SLVT share, views
 -include signoff/checks/checks.mk
 
-# Every file that a stage of release 1.0 or 1.1 hashes into its stamp. Where none of them differs from the
-# commit that built a release, make rebuilds that release's stages to the same inputs, for example:
-#   git diff --stat 4a9454f -- $$(make -s release-inputs)
-.PHONY: release-inputs
+# Every file that a database stage of release 1.0, release 1.1 or Compact 1.0 hashes into its stamp. Where
+# none of them differs from the commit that built a release, make rebuilds that release's databases to the
+# same inputs, for example:
+#   git diff --stat 0c35667 -- $$(make -s release-inputs)
+# The views follow release-view-inputs, and their revision is given in the release note.
+.PHONY: release-inputs release-view-inputs
 release-inputs:
 	@echo $(sort design.json $(SYNTH_INPUTS) $(FLOORPLAN_INPUTS) $(GLOBAL_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS) \
-		$(ECO_INPUTS) $(VIEWS_INPUTS) $(ECO1_INPUTS) $(VIEWS_ECO1_INPUTS))
+		$(ECO_INPUTS) $(ECO1_INPUTS) $(COMPACT_SYNTH_INPUTS) $(COMPACT_FLOORPLAN_INPUTS) $(COMPACT_CTS_INPUTS) \
+		$(COMPACT_ECO_INPUTS) $(COMPACT_REPORT_INPUTS))
+
+release-view-inputs:
+	@echo $(sort $(VIEWS_INPUTS) $(VIEWS_ECO1_INPUTS))
 
 clean-flow:
 	rm -rf $(WORK)

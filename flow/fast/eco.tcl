@@ -28,10 +28,20 @@ source $::env(ERCOLANO_ROOT)/flow/fast/modes.tcl
 
 # Parasitics extracted by flow/eco_spef.tcl in a session of their own, since extraction drops the router's
 # patches from the database that this stage writes; read for each corner by name
+# The probe writes the global routes' parasitics out and reads them back, so that a swap keeps every other
+# net's parasitics, as extracted ones are kept.
 if {$probe} {
   source $::env(ERCOLANO_ROOT)/flow/route.tcl
   global_route -allow_congestion
-  estimate_parasitics -global_routing
+  set spef $::env(RESULTS_DIR)/5_4_eco_probe.spef
+  file delete -force {*}[glob -nocomplain [file rootname $spef]*.spef]
+  estimate_parasitics -global_routing -spef_file $spef
+  foreach corner {slow fast} {
+    set file [lindex [lsort [glob -nocomplain [file rootname $spef]*$corner*.spef]] 0]
+    if {$file eq ""} { set file $spef }
+    puts "ECO probe: $corner parasitics from [file tail $file]"
+    read_spef -corner $corner $file
+  }
 } else {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
@@ -39,6 +49,8 @@ if {$probe} {
 }
 
 set hold_target 7.0
+# Setup is repaired up to this slack (ps). A probe may raise it, so that its rounds have swaps to make.
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
 # A cell is slowed only where functional setup keeps this much slack, and made faster only where hold in
 # both modes keeps this much over the target (ps). One flavour step moves a cell's delay by a few ps.
 set setup_reserve 40.0
@@ -114,29 +126,21 @@ proc hold_allows {insts} {
   return $allowed
 }
 
-# Worst hold slack at FF over both modes, with func read last
-proc hold_worst {} {
-  set worst 1e6
-  foreach mode {shift func} {
-    select_mode $mode
-    set worst [expr {min($worst, [worst_slack -corner fast -min])}]
-  }
-  return $worst
-}
-
-# Each cell one flavour faster, where hold at its outputs keeps the reserve over the target. A faster cell
-# also changes the load on the net that drives it, and so the hold of paths that never pass through it, so
-# the swaps are undone from the last one until hold at FF is no worse than before them, or keeps the
-# reserve. Returns the count kept.
+# Each cell one flavour faster, where hold at its outputs keeps the reserve over the target in both modes. A
+# faster cell also changes the load on the net that drives it, and so the hold of paths that never pass
+# through it, so the swaps are undone from the last one until functional hold at FF is no worse than
+# before them, or keeps the reserve. Data paths have the same hold in both modes, so func stands for both
+# here, and each round's figures give shift as well. Returns the count kept.
 proc swap_faster {insts} {
-  set floor [expr {min([hold_worst], $::hold_target + $::hold_reserve)}]
+  set candidates [hold_allows $insts]
+  set floor [expr {min([worst_slack -corner fast -min], $::hold_target + $::hold_reserve)}]
   set swapped {}
-  foreach inst [hold_allows $insts] {
+  foreach inst $candidates {
     set cell [get_property [get_cells $inst] ref_name]
     replace_cell $inst [flavour $inst 1]
     lappend swapped [list $inst $cell]
   }
-  while {[llength $swapped] && [hold_worst] < $floor} {
+  while {[llength $swapped] && [worst_slack -corner fast -min] < $floor} {
     lassign [lindex $swapped end] inst cell
     replace_cell $inst $cell
     set swapped [lrange $swapped 0 end-1]
@@ -167,7 +171,7 @@ for {set round 1} {$round <= 8} {incr round} {
   # read into names first, since a swap rebuilds the timing graph under the path objects.
   select_mode func
   set failing {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 200 \
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 200 \
                       -endpoint_path_count 1] {
     lappend failing [data_cells $path_end]
   }
