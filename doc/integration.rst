@@ -49,6 +49,34 @@ checks on its database (run ``release-11``):
      - 2.2 ps
      - 2.0 ps
 
+Every part's views carry its cell name, in the file names and in the LEF
+macro, the Liberty library and cell, the netlist module, the SDC's
+``current_design``, the SPEF's design and the GDS top cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cell
+     - Views
+   * - Release 1.1
+     - ``ercolano``
+     - ``build/views-eco1/``, written by ``make views-eco1``
+   * - Compact 1.0
+     - ``ercolano_compact``
+     - ``build/views-compact/``, written by ``make compact-views``
+   * - 1.2 GHz speed grade
+     - ``ercolano_fast``
+     - ``build/views-fast/``, written by ``make fast-views``
+
+The parts share no name besides the standard cells and SRAM macros that
+they place, so a chip can hold copies of more than one part. The speed
+grade is meant as a drop-in for release 1.1. Its LEF must equal release
+1.1's except for the macro name, and the drop-in check (``make
+check-dropin``) holds it against release 1.1's LEF.
+Release 1.0's views in ``build/views/`` have release 1.1's names and plain
+supply pins, and are not to be read beside release 1.1's.
+
 Outline and placement
 =====================
 
@@ -320,6 +348,9 @@ VSS, both at the register file ``u_tag0``, so the block takes 1.76% of the
 pitch, or with straps that miss some M7 pins, lengthens the path inside the
 block, and the block's drop must then be analysed again with those sources.
 
+The views name the two supplies ``VDD`` and ``VSS``, in the LEF as the M7
+pins above and in the Liberty views as ``pg_pin`` groups (see Views).
+
 Views
 =====
 
@@ -347,10 +378,30 @@ database:
    * - ``ercolano_chain_pins.txt``
      - layer and height of every chain pin
 
+The table gives release 1.0's files, which release 1.1's views in
+``build/views-eco1/`` share. The files of another part begin with its cell
+name instead (``ercolano_compact.lef``, ``ercolano_compact_SS_late.lib``).
+
 The LEF leaves M8 and M9 free for the chip. Its supply pins are the M7
 straps described under Power. The SDC files name the register that the port
 budgets count from (``-reference_pin``), so they can be read with the
 netlist and the SPEF alone.
+
+In the Liberty views of release 1.1, the compact part and the speed grade,
+``VDD`` and ``VSS`` are ``pg_pin`` groups (``primary_power`` and
+``primary_ground``). A ``voltage_map`` gives ``VDD`` the corner's nominal
+voltage (0.63, 0.70 and 0.77 V at SS, TT and FF) and ``VSS`` 0 V, and every
+signal pin and bus names the two as its ``related_power_pin`` and
+``related_ground_pin``. Release 1.0's views have ``VDD`` and ``VSS`` as
+plain pins.
+
+In the GDS of those parts the library and the top cell are named after the
+cell, and the via cells that the router generated carry the cell name as a
+prefix (``ercolano_compact_VIA_VIA12``), since every part's layout would
+otherwise name them alike. The
+standard cells and the SRAM macros keep their names, which are the same in
+every part. Note that the prefixed names reach 49 characters, over the 32
+of classic GDSII (release note, section *Known weaknesses*).
 
 Each corner's views are written in a session of their own with only that
 corner loaded, from a copy of the block's functional SDC without
@@ -438,14 +489,32 @@ database of ``build/flow/``::
     make check-views check-boundary check-abutment
 
 ``make check-views`` holds the LEF against the layout (size, pins and their
-shapes, supply pins on M7, obstructions on M1 to M7), the Liberty views'
-pins, directions and area against the LEF, the netlist's ports, the early
-views against the late ones, and the clocks of the two SDC files. For other
-views or another database, name them with ``CHECK_VIEWS=`` and
-``BOUNDARY_ODB=``. ``python3 signoff/checks/views_bad_inputs.py`` runs the
-three checks on damaged copies of the views (a moved chain pin, a missing
-obstruction, slowed and sped-up arcs, a wrong clock latency, and in the shift
-views a slowed ``scan_en`` arc and a missing file), and each must fail.
+shapes, supply pins on M7, obstructions on M1 to M7), the functional
+Liberty views' pins, directions and area against the LEF, the netlist's
+ports, the early views against the late ones, and the clocks of the two SDC
+files, with the functional periods taken from the SDC beside the database.
+It reads every Liberty view, the shift views too where ``VIEW_MODES`` names
+shift, in OpenSTA and in Yosys, each in a session of its own. On views other
+than release 1.0's it then checks the part's names and supply pins as
+below. For other views or another database, name them with
+``CHECK_VIEWS=``, ``VIEW_CELL=`` and ``BOUNDARY_ODB=``.
+``python3 signoff/checks/views_bad_inputs.py`` runs the views, boundary and
+abutment checks on damaged copies of the views (a moved chain pin, a
+missing obstruction, slowed and sped-up arcs, a wrong clock latency, and in
+the shift views a slowed ``scan_en`` arc and a missing file), and each must
+fail.
+
+``make check-view-parts`` reads the views of release 1.1, the compact part
+and the speed grade together. It fails on a missing file, on a file or a
+name inside it that does not carry its part's cell name, on a Liberty view
+without a ``voltage_map``, ``pg_pin`` groups or related supply pins on every
+signal pin and bus, on a generated GDS cell without the prefix, and on a
+name that two parts share. The views of release 1.1 and the compact part
+pass it with 65 names of their own and 0 misses. ``make check-views-bad``
+runs the views check and this check on damaged copies of one part's views
+(among them a missing ``pg_pin`` group, a missing ``related_ground_pin``, an
+unprefixed via cell, a macro named after another part and a missing view),
+and each of its 9 cases must fail. All 9 were caught.
 
 Port budgets
 ============
@@ -568,19 +637,24 @@ copies in a row (block plan, section *Floorplan*, subsection *Compact
 derivative*; release note, section *Compact 1.0*). Its function, ports,
 port budgets, clocks, modes, scan chains and software are those of release
 1.1, so the sections above hold for it except where this section gives its
-own numbers. A chip uses either release 1.1 or the compact part.
+own numbers. A chip will normally use one of the two, and since their views
+have names of their own it can also hold both.
 
 Views
 -----
 
 ``make signoff-compact`` builds the part from a clean checkout and writes
-its views into ``build/views-compact/`` (``make compact-views``), with the
-same files and names as release 1.1's ``build/views-eco1/``: GDS, LEF,
-early and late Liberty at SS, TT and FF in func and in shift, netlist,
-SPEF, the SDC of each mode and the chain pin order. The macro keeps the
-name ``ercolano`` in the LEF, the Liberty views, the netlist and the GDS,
-because the netlist is the frozen one; a chip that held both parts would
-have to rename one set of views, which is not done here.
+its views into ``build/views-compact/`` (``make compact-views``), the same
+files as release 1.1's ``build/views-eco1/`` under the part's cell name:
+GDS, LEF, early and late Liberty at SS, TT and FF in func and in shift
+(``ercolano_compact_SS_late.lib``, ``ercolano_compact_shift_SS_late.lib``
+and so on), netlist, SPEF, the SDC of each mode and the chain pin order.
+The macro is ``ercolano_compact`` in the LEF, the Liberty views, the
+netlist and the GDS, and the Liberty views have the ``pg_pin`` groups
+described under Views. The netlist inside is the frozen one, with its top
+module renamed. The chip reads, for example, ``read_liberty -max
+ercolano_compact_SS_late.lib`` and ``read_liberty -min
+ercolano_compact_SS_early.lib``.
 
 Outline and pins
 ----------------
@@ -707,7 +781,7 @@ chip, so flat timing of the chip must find no hold miss inside a copy.
 The block's IR drop was analysed only from the feed points assumed above.
 No dynamic drop, electromigration or current-density analysis was run. No
 ATPG was run. The scan chains were checked for shift only. The functional
-Liberty views have no arcs on ``scan_en`` and ``test_mode``, the shift views
-none on ``test_mode``, and the supply pins of both are plain pins, not
-``pg_pin`` groups. Without the shift views the seam in scan shift is timed
-with the functional arcs.
+Liberty views have no arcs on ``scan_en`` and ``test_mode``, and the shift
+views none on ``test_mode``. Release 1.0's views have plain supply pins,
+not ``pg_pin`` groups. Without the shift views the seam in scan shift is
+timed with the functional arcs.

@@ -6,7 +6,10 @@ Release 1.0 is the routed ``ercolano`` block of run ``full-4`` and its
 hand-off views. Release 1.1 is an ECO on release 1.0's routed database, with
 views of its own; it is the release to integrate (section *Release 1.1*).
 Compact 1.0 is the same RTL in a smaller outline, level
-``ercolano_compact`` (section *Compact 1.0*).
+``ercolano_compact`` (section *Compact 1.0*). The 1.2 GHz speed grade,
+level ``ercolano_fast``, is a drop-in for release 1.1 that is being built
+(section *Speed grade 1.0*). What is known and left open in each part is
+listed at the end, under *Known weaknesses*.
 
 Release 1.0
 ===========
@@ -39,8 +42,61 @@ Commit and run
   of all 8 chains, four-state reset, clock tree, SLVT share, views, boundary
   arcs at SS, TT and FF, and two abutted instances from the views.
 
-The figures of the release are the README's targets table and
-``runs/signoff-full.rst`` (run ``full-4``).
+Figures
+-------
+
+The figures of run ``full-4`` (run record *First complete sign-off run*)
+that differ from release 1.1's, in the order of the README's targets table.
+Every other target reads as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.0
+     - Release 1.1
+   * - RTL coverage, lines and branches
+     - 100% and 99.4% (bench of 1.0)
+     - 100% and 100%
+   * - Setup at SS
+     - +24.6 ps
+     - +24.2 ps
+   * - Hold at SS, TT and FF, both modes
+     - +14.6, +9.4 and +4.5 ps
+     - +24.5, +15.6 and +7.3 ps
+   * - Hold inside a copy in flat timing of two abutted copies
+     - +2.8 ps at FF, no miss
+     - +23.3 and +6.6 ps at SS and FF, no miss
+   * - Scan shift at 100 MHz
+     - setup +6,332 ps with ``scan_en`` held at 1, hold +4.5 ps
+     - setup +3,052 ps at SS with ``scan_en`` timed, hold +7.3 ps at FF
+   * - ``clk`` insertion and skew at SS
+     - 294.0 ps and 32.4 ps
+     - 294.2 ps and 33.0 ps
+   * - Chain register latencies, spread at SS and FF
+     - 19.5 ps and 18.3 ps
+     - 19.2 ps and 18.2 ps
+   * - Port registers against their clock's mean, sign-off and own check
+     - 21.3 ps and 17.1 ps
+     - 26.6 ps and 17.3 ps
+   * - Clock pin slew at TT
+     - 19.6 ps
+     - 19.8 ps
+   * - Signal slew at SS and FF
+     - 250.5 ps and 212.9 ps
+     - 253.1 ps and 214.4 ps
+   * - SLVT share of cells
+     - 18.9% (8,660 of 45,826)
+     - 18.9% (8,660 of 45,828)
+   * - Placed cells
+     - 46,001
+     - 46,003
+   * - Liberty views against the block's own timing at SS, TT and FF
+     - within 2.6, 2.3 and 2.2 ps, func only
+     - within 2.4, 2.2 and 2.0 ps, func and shift
+   * - Two abutted instances from the views
+     - setup +515.2 ps, hold +174.8 and +86.4 ps
+     - setup +518.8 ps at SS, hold +176.6 ps at SS and +87.2 ps at FF
 
 Views built
 -----------
@@ -72,25 +128,9 @@ them.
    * - ``ercolano_chain_pins.txt``
      - layer and height of every ``chain_in`` and ``chain_out`` pin
 
-How to read them is in the integration notes, section Views.
-
-Open items and limits of the release
-------------------------------------
-
-No target is open and ``signoff/pending`` is empty. What the release does
-not cover, or covers only as an estimate:
-
-* The SRAMs are the platform's fake macros with typical timing only, so
-  paths that touch them, their power and the IR drop at them are estimates.
-* Hold inside the block keeps 4.5 ps at FF in sign-off; flat timing at the
-  chip may read a few picoseconds worse (integration notes, Estimates and
-  what was not run).
-* No dynamic IR drop, electromigration or ATPG was run; the scan chains were
-  checked for shift only.
-* The Liberty views have no arcs on ``scan_en`` and ``test_mode`` and no
-  ``pg_pin`` groups.
-* Mutant 26 of the sign-off run (an inverted dose row bit in the emitter's
-  fill) survives the bench.
+How to read them is in the integration notes, section Views. These views
+keep the names and the plain supply pins they were released with. The
+views revision of release 1.1 and Compact 1.0 does not touch them.
 
 Release 1.1
 ===========
@@ -177,8 +217,8 @@ Commit and runs
 Figures
 -------
 
-From sign-off of ``signoff/ercolano_eco1.toml``; the README's targets table
-has every target with release 1.0's figure beside it.
+From sign-off of ``signoff/ercolano_eco1.toml``. The README's targets table
+has every target, and section *Release 1.0* the figures of 1.0 that differ.
 
 .. list-table::
    :header-rows: 1
@@ -214,35 +254,51 @@ release 1.0's ``build/views/``, from the ECO's database, and beside them
 for TT and FF: the scan shift views, with the arcs of ``scan_in``,
 ``scan_out`` and ``scan_en`` against ``clk`` and ``hclk`` at 100 MHz.
 ``ercolano_shift.sdc`` is the matching mode. How to read them is in the
-integration notes, sections *Which views to integrate* and *Views*.
+integration notes, sections *Which views to integrate* and *Views*. Since
+the views revision below, every Liberty view has ``pg_pin`` groups for
+``VDD`` and ``VSS``.
 
-Open items and limits of the release
-------------------------------------
+Views revision
+--------------
 
-``signoff/pending`` is empty. Known and left open:
+The views were written again from the signed-off database of run
+``eco1-full``, in a build folder of their own, with ``flow/views_name.py``
+of commit ``92e4713``. Release 1.1 keeps the cell name ``ercolano``, so its
+file names, Liberty library and cell, LEF macro, netlist module and GDS top
+cell are as before. Every Liberty view now has a ``voltage_map``,
+``pg_pin`` groups ``VDD`` and ``VSS``, and ``related_power_pin`` and
+``related_ground_pin`` on every signal pin and bus. The GDS library is
+named ``ercolano`` instead of ``LIB``, and the via cells that the layout
+generated carry the prefix ``ercolano_`` (``ercolano_VIA_VIA12``). First
+twelve characters of ``sha1sum``:
 
-* Mutant 26 of the default draw (an inverted dose row bit in the emitter's
-  fill) survives. ``make formal-emitter`` proves that it changes no port of
-  the emitter, so no bench at the ports can catch it.
-* Mutant 5 of the draw with seed 11 (97 of seed 12 is the same fault)
-  survives. The clear that it removes only chooses between two outcomes of
-  both resets during a configuration transfer, which the interface
-  specification allows and the RTL itself gives (run record *Mutants:
-  survivors of four draws*,
-  section *Both resets*).
-* Mutant 30 of the draw with seed 13 survives: the lookup holds one
-  placement fewer while ``shot_tready`` is low, a capacity that the
-  specification does not give.
-* The SRAMs are the platform's fake macros with typical timing only, so
-  paths that touch them, their power and the IR drop at them are estimates.
-  Sign-off's worst hold of release 1.1 is such a path (``u_chain`` into the
-  west shot bank's write data).
-* No dynamic IR drop, electromigration or ATPG was run; the scan chains were
-  checked for shift only. The Liberty views have no arc on ``test_mode`` and
-  no ``pg_pin`` groups.
-* The views check (``make check-views``) reads the functional Liberty views
-  alone; the boundary and abutment checks read the shift views too, and
-  their 11 bad-input cases were caught on the ECO's views.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha1
+   * - ``ercolano.gds``
+     - ``e453e220fe74``
+   * - ``ercolano.lef``
+     - ``138bf673d2fb``
+   * - ``ercolano.v``
+     - ``2cc554da8498``
+   * - ``ercolano.spef``
+     - ``6e49fe730810``
+   * - ``ercolano_func.sdc``
+     - ``0587019318c4``
+   * - ``ercolano_SS_late.lib``
+     - ``5587924db25a``
+
+The database is unchanged. ``git diff --stat 0c35667 -- $(make -s
+release-inputs)`` is empty, and so is the same diff against ``012f7cb``,
+the commit of run ``rebuild-3``. The timing of the views is unchanged too.
+``report_dcalc`` gives the same on six arcs, and the texts are equal once
+the renaming is undone, except that the shift Liberty views order their
+pins and arcs differently from run to run, as they did before. The views
+check passes with 0 misses, and read together with Compact 1.0's views
+(``make check-view-parts``) they have 65 names of their own and 0 misses.
+``make check-views-bad`` caught its 9 cases.
 
 Compact 1.0
 ===========
@@ -261,7 +317,8 @@ plan's subsection *Compact derivative*, and the integration notes have a
 section *Compact part*. Releases 1.0 and 1.1 are untouched: no file that a
 stage of theirs hashes, nor their sign-off configurations, checks, bench or
 RTL, differs from commit ``4a9454f`` (``git diff --stat 4a9454f -- $(make
--s release-inputs)`` is empty), and ``make signoff`` from an empty build
+-s release-inputs)`` was empty at ``1cbd49c``, when the list held releases
+1.0 and 1.1 alone), and ``make signoff`` from an empty build
 folder at ``012f7cb`` (run ``rebuild-3``) built both to the same database
 bytes and signed both off again, with ``record`` passing and own checks 8
 of 8 for each.
@@ -360,29 +417,170 @@ Views built
 
 ``make compact-views`` (part of ``make signoff-compact``) writes into
 ``build/views-compact/`` the same files as release 1.1's
-``build/views-eco1/``, from the compact database: GDS, LEF of the compact
-outline (104.112 by 166.050 um, 601 pins), early and late Liberty at SS, TT
-and FF in func and in shift, netlist, SPEF, ``ercolano_func.sdc``,
-``ercolano_shift.sdc`` and the chain pin order. The macro keeps the name
-``ercolano``.
+``build/views-eco1/``, from the compact database, named after the part:
+GDS (``ercolano_compact.gds``), LEF of the compact outline (104.112 by
+166.050 um, 601 pins), early and late Liberty at SS, TT and FF in func and
+in shift (``ercolano_compact_SS_late.lib``,
+``ercolano_compact_shift_SS_late.lib`` and so on), netlist, SPEF,
+``ercolano_compact_func.sdc``, ``ercolano_compact_shift.sdc`` and the chain
+pin order. The LEF macro, the Liberty library and cell, the netlist module
+and the GDS top cell are all ``ercolano_compact``, so a chip can hold this
+part beside release 1.1.
 
-Open items and limits of the release
-------------------------------------
+Views revision
+--------------
 
-``signoff/pending`` is empty: sign-off and the own checks pass. Known and
-left open:
+Compact 1.0 was released with views under release 1.1's names, macro
+``ercolano`` and plain supply pins. The views were written again from the
+signed-off database of run ``compact-3``, in a build folder of their own,
+with ``flow/views_name.py`` of commit ``92e4713``. Every file and the
+names inside it now carry the cell name ``ercolano_compact``, including the
+SDC's ``current_design`` and the SPEF's ``*DESIGN``. The GDS library is
+named ``ercolano_compact`` instead of ``LIB``, and the via cells that the
+layout generated carry the prefix ``ercolano_compact_``. Every Liberty view
+has a ``voltage_map``, ``pg_pin`` groups ``VDD`` and ``VSS``, and
+``related_power_pin`` and ``related_ground_pin`` on every signal pin and
+bus. First twelve characters of ``sha1sum``:
 
-* The limits of release 1.1 that this note lists under *Release 1.1* (the
-  three surviving mutants, the fake SRAMs with typical timing only, no
-  dynamic IR drop, electromigration or ATPG, views without ``pg_pin``
-  groups) hold for the compact part too.
-* The views keep the macro name ``ercolano``.
-* The last fix (``flow/compact/eco.tcl``) may slow a register and so raise
-  that register's own hold requirement, and it reads each mode over the
-  flow's constraints; a probe on a trial database showed both (README,
-  section *Status*). It swapped nothing in runs ``compact-2`` and
-  ``compact-3``.
-* Setup at SS keeps +6.1 ps. Run ``compact-2``, from the same placement
-  with a slightly different tree, kept +19.5 ps, so routing alone moves
-  this figure by about 13 ps; the worst path lies inside lane 0's dose
-  pipeline.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha1
+   * - ``ercolano_compact.gds``
+     - ``eb23f4f8e622``
+   * - ``ercolano_compact.lef``
+     - ``7174eb2b36ff``
+   * - ``ercolano_compact.v``
+     - ``f072510a04ec``
+   * - ``ercolano_compact.spef``
+     - ``0b0f5781a84a``
+   * - ``ercolano_compact_func.sdc``
+     - ``f18fa29c8a0b``
+   * - ``ercolano_compact_SS_late.lib``
+     - ``6cf476a427b1``
+
+The database is unchanged. ``git diff --stat 0c35667 -- $(make -s
+release-inputs)`` is empty, and so is the same diff against ``012f7cb``.
+The timing of the views is unchanged as well, as for release 1.1
+(``report_dcalc`` on six arcs, texts equal once the renaming is undone,
+but for the order of pins and arcs in the shift Liberty views). The views
+check passes with 0 misses, and ``make check-view-parts`` on this part and
+release 1.1 passes with 65 names of their own and 0 misses.
+
+Speed grade 1.0
+===============
+
+FASTTBD
+
+Known weaknesses
+================
+
+``signoff/pending`` is empty, and sign-off and the own checks pass for
+every released part. What follows is known and left open, part by part.
+
+Every released part
+-------------------
+
+These hold for releases 1.0 and 1.1 and for Compact 1.0, which share the
+RTL, the bench and the SRAM models.
+
+* Mutant 26 of the default draw (an inverted dose row bit in the emitter's
+  fill, ``rtl/cax_emitter.sv`` line 366) survives. No test at the ports can
+  see it. A hit reads that byte an even number of flips after loading it,
+  and a fill can only write the flipped bit into a byte that no hit reads.
+  ``make formal-emitter`` proves both halves at the emitter's ports against
+  a copy with the mutant, and shows that the same flip in byte 3 is caught
+  (run record *Mutants: survivors of four draws*). That no later hit reads
+  such a byte from the bank is still argued, not proved.
+* Mutant 5 of the draw with seed 11 (and 97 of seed 12, the same fault) in
+  ``rtl/cax_cdc.sv`` line 105 survives. The interface specification gives
+  the outcome of both resets during a configuration transfer, and
+  ``test=fabric_reset`` checks it at ``clk`` periods up to 12 ns. The clear
+  that the mutant removes only matters when ``rst_n`` rises before
+  ``hresetn``, and there it picks between the two outcomes that the
+  specification allows and that the RTL itself gives at nominal clocks
+  (same run record, section *Both resets*).
+* Mutant 30 of the draw with seed 13 survives. The lookup holds one
+  placement fewer while ``shot_tready`` is low, a capacity that the
+  specification does not give.
+* The SRAMs are the platform's fake macros with typical timing only, so
+  paths that touch them, their power and the IR drop at them are estimates.
+* No dynamic IR drop, electromigration or ATPG was run, and the scan chains
+  were checked for shift only.
+* No Liberty view has an arc on ``test_mode``, and the functional views
+  have none on ``scan_en``. The shift views of release 1.1 and Compact 1.0
+  carry the ``scan_en`` arcs.
+
+Release 1.0
+-----------
+
+* Hold inside the block keeps 4.5 ps at FF, under the 6 ps target, and flat
+  timing at the chip may read a few picoseconds worse (integration notes,
+  section *Estimates and what was not run*). Release 1.1 has +7.3 ps.
+* Its views have no ``pg_pin`` groups and no shift views. They keep the
+  names and supply pins they were released with, and ``make check-views``
+  leaves their names and supply pins out and says so.
+
+Release 1.1
+-----------
+
+* Its worst hold, +7.3 ps at FF, is an SRAM input (``u_chain`` into the
+  west shot bank's write data), whose timing is the fake macro's typical
+  view.
+* The views check holds the pins, the area and the early against the late
+  tables for the functional Liberty views. The shift views it only reads
+  in OpenSTA and Yosys, and their names and supply pins are checked with
+  the rest. The boundary and abutment checks time the shift views too, and
+  their 11 bad-input cases were caught on the ECO's views.
+
+Compact 1.0
+-----------
+
+* The last fix on the routed database (``flow/compact/eco.tcl``) has two
+  weaknesses that a probe on a trial's global-route database with
+  estimated wires showed, and that the routed runs did not meet (one swap
+  in ``compact-1``, none in ``compact-2`` and ``compact-3``). It reads the
+  flow's constraints and then each mode's files over them, and such a
+  session once stopped in OpenSTA (``ORD-2018``, and a crash with two
+  threads) in a later timing update. Its hold rounds may slow a register,
+  which then needs more hold time at its own inputs. With 582 endpoints
+  under target on the probe, the rounds made hold worse (-66.7 to
+  -79.9 ps at FF). A version that leaves registers and clock cells alone
+  and reads the modes alone was tried on the probe, but it was not
+  committed for the compact part, since it would have changed the stage of
+  the signed-off run. The speed grade's last fix (``flow/fast/eco.tcl``)
+  works that way.
+* Setup at SS keeps +6.1 ps in run ``compact-3``, where run ``compact-2``
+  kept +19.5 ps from the same placement with a slightly different tree.
+  The worst path lies inside lane 0's dose pipeline, away from the
+  registers whose clocks moved, so routing alone moves this figure by
+  about 13 ps.
+* ``signoff run`` refuses a second ``[limits]`` value for a key that the
+  included locked limits set, even a tighter one, so the 2% on IR drop is
+  a ``[[goal]]`` on sign-off's ``ir_drop_pct`` figure.
+* The part's hook scripts repeat parts of release 1.0's
+  (``flow/compact/pins.tcl``, ``macros.tcl``, ``eco.tcl``, and the
+  ``slow_latency`` procedure of ``cts_post.tcl``), because the released
+  scripts stay byte for byte as they were.
+
+Views of every part
+-------------------
+
+These come with the views revision of release 1.1 and Compact 1.0, and the
+speed grade's views are written the same way.
+
+* The shift Liberty views do not rebuild to the same bytes, because
+  ``write_timing_model`` orders their pins and arcs differently from run to
+  run, as before the revision. Their timing is the same.
+* The prefixed GDS names reach 49 characters
+  (``ercolano_compact_VIA_via1_2_42120_18_1_1170_36_36``), over the 32 of
+  classic GDSII. The flow's own via names already reach 32. A reader that
+  holds to the classic limit would cut or refuse them.
+* The GDS library is named after the cell instead of ``LIB``, the name
+  that the flow writes.
+
+Two weaknesses of the released views are closed by the revision. The
+Liberty views of release 1.1 and Compact 1.0 had no ``pg_pin`` groups, and
+the compact part's views kept the macro name ``ercolano``, so a chip could
+not hold both parts without renaming one set.

@@ -213,3 +213,7 @@ The views check (``make check-views``) passes on ``build/views-eco1`` but was no
 extended, so it still reads the functional Liberty views alone. No ATPG and
 no at-speed capture were analysed: the ``scan_en`` tree alone is almost four
 ``clk`` periods deep.
+
+Since the views revision the views check reads the shift views too, and
+release 1.1's Liberty views have ``pg_pin`` groups (release note, section
+*Release 1.1*, subsection *Views revision*).
