@@ -302,3 +302,97 @@ and release 1.0's scripts and run records, before any work on it.
        die, seen to fail on an outline one row taller
        (``make check-floorplan-bad``); sign-off ``goals`` on
        ``die_area_um2``
+
+Findings on the speed grade
+===========================
+
+The block plan's subsection *Speed grade 1.2 GHz* (section *Floorplan*) was
+reviewed against the requirements, the locked limits of ``ercolano_fast``
+and the scripts, RTL and run records of releases 1.0, 1.1 and Compact 1.0,
+before any work on it. Its items are numbered S1 to S8 within this section,
+apart from the S items of the second reading above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The worst port path of release 1.0 has +37.4 ps at SS. The budgets of
+       ``ref_*``, ``shot_*`` and ``chain_*`` are absolute, so at 833 ps it
+       reads about -38.6 ps, and the plan's table had no port family.
+       ``shot_tready`` reaches about 340 output enables with no register
+       between, and the port registers are already 26.6 ps from the clock's
+       mean, so useful skew is out.
+     - serious
+     - A port family in the plan's table and in every trial record, with
+       repair on its enable and select trees before any other lever.
+     - the port rows of ``runs/fast-trials.rst``; sign-off ``slack`` and
+       ``clocks`` (port registers) at SS on the grade's database
+       (``runs/fast-full.rst``)
+   * - S2
+     - The worst tag-loop path runs from ``decide_key`` through the compare,
+       ``hit`` and ``way`` into ``lru``. A registered set match or useful
+       skew on ``lru`` and ``decide_tag0/1`` together leaves it where it
+       was, and the same logic ends at ``head_word``, the slot words and
+       the tag write enables.
+     - serious
+     - The tag-loop family is judged on all its endpoints, useful skew only
+       where launch and capture differ, and an RTL fix, if needed, moves the
+       key match a stage earlier and keeps the one-cycle decision.
+     - the tag-loop rows of ``runs/fast-trials.rst`` (every endpoint
+       group); sign-off ``slack``
+   * - S3
+     - A region around the tag pair would stretch the queue round trip from
+       ``queue_valid`` through the emitter's take to ``head_word``, already
+       about -12 ps at 833 ps with release 1.0's cells.
+     - serious
+     - The lookup stays between the tag pair and the emitter, as release 1.0
+       placed it, and fan-out nets are buffered with their loads kept
+       together.
+     - the queue row of ``runs/fast-trials.rst``; sign-off ``slack``
+   * - S4
+     - The chip grid's drop scales with the copies' current (57 / 52.2 =
+       1.09), so a chip grid at 1% with release 1.1 reads 1.09% with the
+       grade, and a block at 2.0% gives 3.09%.
+     - serious
+     - The grade's configuration holds IR drop to 1.9% with a goal, and the
+       integration notes ask the chip to analyse its grid again at the
+       grade's current.
+     - sign-off ``ir`` and ``goals`` on the grade's database
+   * - S5
+     - ``flow/ercolano.sdc`` gives the scan ports a third of the period,
+       278 ps at 833 ps, where release 1.1's configuration states 303 ps.
+     - minor
+     - ``signoff/ercolano_fast.toml`` states 278 ps.
+     - sign-off ``sdc`` and ``ports`` on the grade's database
+   * - S6
+     - Release 1.1 and Compact 1.0 were both named ``ercolano``, so renaming
+       the grade alone does not let a chip library hold every part.
+     - minor
+     - Each part's views carry its own cell name (``ercolano``,
+       ``ercolano_compact``, ``ercolano_fast``) in every file, generated GDS
+       via cells included, and every Liberty view has ``pg_pin`` groups.
+     - ``make check-view-parts`` on the three parts' views, seen to fail on
+       a missing ``pg_pin`` and on a clash (``make check-views-bad``)
+   * - S7
+     - The floorplan check holds the netlist to 56% within half a point,
+       which leaves about 99 um² for a netlist mapped at 833 ps.
+     - minor
+     - The outline stays, the starting utilization is a figure, and the
+       grade's floorplan check allows at most 58%.
+     - ``make check-floorplan CHECK_VARIANT=fast`` in CI and in
+       ``make signoff-fast`` (55.99%: synthesis at 833 ps gave release
+       1.0's netlist)
+   * - S8
+     - The abutment and boundary checks set ``clk`` to 909 ps, so the
+       grade's seam would be judged at the old period.
+     - minor
+     - The abutment check reads the period from the part's views, the
+       boundary and flat checks from the part's mode files.
+     - the grade's own checks in ``make signoff-fast``; each seen to fail
+       with a period too short for the seam (``make check-seam-short``)

@@ -1286,6 +1286,84 @@ the block keeps at most 2% of the 3% limit (a sign-off goal of the
 derivative) and the integration notes give the chip grid 1%.
 
 
+Speed grade 1.2 GHz
+-------------------
+
+The speed grade, level ``ercolano_fast``, is the frozen RTL at 833 ps as a
+drop-in for release 1.1. Its outline, every signal pin's layer, position and
+order and the M7 supply pins are release 1.1's, so the chip can place either
+grade in the same row, and ``make check-dropin-fast`` compares its LEF with
+release 1.1's (only the macro name may differ). Everything else in this
+plan holds, except ``clk``'s period in ``func`` and the scan ports'
+functional budget, a third of the period, 278 ps. The flow variant is
+``fast`` (``flow/fast/``), and ``make check-floorplan CHECK_VARIANT=fast``
+holds the outline exactly and the starting utilization to at most 58%.
+
+What moved inside the outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis with ABC's delay target at 833 ps gave release 1.0's netlist byte
+for byte, so the starting utilization stays at 55.99%. The macros, the grid
+below M7 and the chain band stay where release 1.0 put them: the trials
+(run record *Speed grade trials at 833 ps*) met every family at global
+route without moving them, and the lookup must stay between the tag pair
+and the emitter for the queue round trip. Two things differ. The clock tree
+hook is the compact derivative's, which aims each chain side at the mean of
+every ``clk`` register, run at 833 ps. Repair on the built tree then runs
+once more in a session of its own (``flow/fast/cts_repair.tcl``), because
+the session that built the tree repaired on timing that no longer matched
+two rebuilt leaves, and the saved database read -40.1 ps where that session
+had reported +1.4 ps.
+
+Path families at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are those of the plan, with the period 76 ps shorter. Port
+budgets are absolute, so the ports lose the whole 76 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - At 909 ps, release 1.0 or 1.1
+     - Same cells at 833 ps
+     - Trial 2, global route
+   * - Tag loop, ``decide_key`` to ``lru``, ``decide_tag0/1``, ``head_word``,
+       the slot words and the tag write enables
+     - +24.2 ps (routed)
+     - about -52 ps
+     - +9.5 ps
+   * - Ports at their absolute budgets (``shot_tready`` into ``out_open``,
+       ``ref_tvalid`` into the skid buffer)
+     - +37.4 ps (routed)
+     - about -39 ps
+     - +1.9 ps
+   * - Lane multiply, ``lane_weight_class`` to ``product``
+     - +32.5 ps (placed)
+     - about -44 ps
+     - +0.7 ps
+   * - Queue round trip, ``queue_valid`` to ``head_word``
+     - +63.9 ps (placed)
+     - about -12 ps
+     - +42.6 ps
+   * - Chain ports, 320 ps outside
+     - 562 ps inside
+     - 486 ps inside
+     - +98.5 ps slack
+
+SLVT plan
+~~~~~~~~~
+
+SLVT cells are allowed up to 35% of the cells and are kept for the failing
+families. Release 1.1 used 18.9%, so about 7,400 cells of the allowance
+were left. Repair chooses the flavour per cell on the failing paths, and
+at global route the grade used 18.2%. The last fix on the routed database
+swaps flavours of data cells only, never registers, clock gates or clock
+tree cells, and undoes a swap that makes hold at FF worse than before it
+below a 15 ps reserve. Hold is built to 7 ps at FF after routing in both
+modes, for the 6 ps goal.
+
+
 Clock tree
 ==========
 

@@ -151,3 +151,28 @@ reads each mode from its own files on a database loaded without the flow's
 constraints. Its probe (``ECO_PROBE=1``) runs the same rounds on a global
 route database with the estimated parasitics written to SPEF and read
 back, so that a swap leaves every other net's parasitics as they are.
+
+The probe ran on trial 1's global route database, where the SPEF read back
+gives +2.4 ps of setup at SS (the in-memory estimate had given -3.5 ps).
+With nothing failing, the rounds would have had nothing to do, so the probe
+raised the setup target to 15 ps (``ECO_SETUP_TARGET=15``):
+
+.. code-block:: text
+
+   ECO: 9400 registers, clock gates, clock tree cells and macros left alone
+   ECO before in func at slow: setup WNS 2.4 ps, TNS 0.0 ps, hold WNS 35.3 ps
+   ECO before in func at fast: setup WNS 151.3 ps, TNS 0.0 ps, hold WNS 12.6 ps
+   ECO before in shift at fast: hold WNS 12.6 ps
+   ECO round 1: 0 hold endpoints under 7.0 ps, 108 swaps
+   ECO round 1 in func at slow: setup WNS 15.1 ps, TNS 0.0 ps, hold WNS 35.3 ps
+   ECO round 1 in func at fast: setup WNS 161.4 ps, TNS 0.0 ps, hold WNS 12.6 ps
+   ECO round 1 in shift at fast: hold WNS 12.6 ps
+   ECO round 2: 0 hold endpoints under 7.0 ps, 0 swaps
+
+Hold at FF stayed at +12.6 ps in both modes through 108 swaps. Two earlier
+versions of the script did not hold it. Checking only each swapped cell's
+own outputs let hold fall from 13.7 to 9.2 ps, because a faster flavour
+also changes the load on its driver and so the hold of sibling paths. On
+parasitics estimated in memory, a swap and its undoing re-estimated the
+touched nets and left hold at 10.2 ps with no swap kept, which is why the
+probe now writes the estimate to SPEF and reads it back.
