@@ -32,7 +32,7 @@ GLOBAL_ODB := $(RESULTS)/3_3_place_gp.odb
 FINAL_ODB := $(RESULTS)/6_final.odb
 VIEWS := $(CURDIR)/build/views
 
-.PHONY: check-floorplan-bad ci-place-compact early-compact picture-compact ci-place-fast early-fast
+.PHONY: check-floorplan-bad ci-place-compact early-compact picture-compact ci-place-fast early-fast picture-fast
 .PHONY: all synth floorplan global place ci-place early picture check-floorplan cases bench model ci \
 	picture-routed picture-eco1 cts route eco eco1 gds views signoff own-checks clean-flow FORCE
 
@@ -560,6 +560,10 @@ picture-routed: gds
 
 picture-eco1: eco1
 	PICTURE_ODB=$(ECO1_RESULTS)/6_final.odb PICTURE_PNG=runs/routed-eco1.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl
+
+picture-fast: fast-gds
+	PICTURE_ODB=$(FAST_FINAL_ODB) PICTURE_PNG=runs/routed-fast.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl
 
 # CHECK_VARIANT=compact checks a database of the compact derivative against its own table.

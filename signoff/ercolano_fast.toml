@@ -123,6 +123,9 @@ driver = "BUFx2_ASAP7_75t_L"
 # at y = 5.4 + 21.6 k and VSS at y = 16.2 + 21.6 k. The x positions are the centres of the M7 straps that
 # flow/pdn.tcl draws (pitch 10.8 um, VDD from 3.564 um, VSS from 2.540 um).
 [power]
+# The bench runs clk at the first clock of design.json (909 ps) unless told otherwise; the workload of the
+# grade runs at its own period. The bench reads the first period_ns it is given.
+workload = "test=workload +period_ns=0.833"
 sources.VDD = [
   ["M7", 3.564, 5.4], ["M7", 14.364, 5.4], ["M7", 25.164, 5.4], ["M7", 35.964, 5.4], ["M7", 46.764, 5.4], ["M7", 57.564, 5.4], ["M7", 68.364, 5.4], ["M7", 79.164, 5.4], ["M7", 89.964, 5.4], ["M7", 100.764, 5.4],
   ["M7", 3.564, 27.0], ["M7", 14.364, 27.0], ["M7", 25.164, 27.0], ["M7", 35.964, 27.0], ["M7", 46.764, 27.0], ["M7", 57.564, 27.0], ["M7", 68.364, 27.0], ["M7", 79.164, 27.0], ["M7", 89.964, 27.0], ["M7", 100.764, 27.0],
