@@ -47,3 +47,19 @@ ercolano_compact,setup_slack_ns,0.006055
 ercolano_compact,synth_cells,42850
 ercolano_compact,timed_endpoints,39677
 ercolano_compact,wire_length_um,261618
+ercolano_fast,bench_hit_latency_cycles,14
+ercolano_fast,bench_hit_shots_per_kcycle,2000
+ercolano_fast,bench_miss_cost_cycles,9
+ercolano_fast,cell_area_um2,6603.03
+ercolano_fast,core_area_um2,19714.9
+ercolano_fast,die_area_um2,20027.8
+ercolano_fast,excepted_endpoints,17722
+ercolano_fast,exceptions,11
+ercolano_fast,hold_slack_ns,0.008922
+ercolano_fast,max_delays_ns,14.833
+ercolano_fast,period_ns,0.833
+ercolano_fast,power_mw,55.8932
+ercolano_fast,setup_slack_ns,0.003333
+ercolano_fast,synth_cells,42850
+ercolano_fast,timed_endpoints,39749
+ercolano_fast,wire_length_um,260614
