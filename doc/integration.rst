@@ -755,6 +755,51 @@ much from the time of ``chain_out`` paths. The views carry these arrivals,
 and the seam timed from them keeps the margins above. The clock check reads
 SS and FF only, so the TT cells of the arrival rows are empty.
 
+Speed grade
+===========
+
+The speed grade, level ``ercolano_fast``, runs ``clk`` at 833 ps (1.2 GHz)
+and is a drop-in for release 1.1: its outline, every signal pin's layer,
+position and order and its M7 supply pins are release 1.1's, and its LEF
+differs from release 1.1's only in the macro name (``make
+check-dropin-fast``). Copies are placed as release 1.1's, at ``x = k * W``
+with ``W`` = 112.050 um. The function, ports, software and the ``hclk``
+and scan shift rates are release 1.1's. The port budgets are absolute and
+do not change; the scan ports get a third of the period, 278 ps.
+
+Use the views in ``build/views-fast/`` (``make fast-views``), named
+``ercolano_fast``: ``ercolano_fast_SS_late.lib``,
+``ercolano_fast_shift_SS_late.lib`` and so on, with ``pg_pin`` groups.
+Read the grade's ``ercolano_fast_func.sdc``, which sets the 833 ps period,
+never release 1.1's constraints. From run ``fast-1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Seam from the views, setup at 833 ps and hold
+     - 348.1 ps, 181.3 ps
+     - 501.4 ps, 119.6 ps
+     - 584.5 ps, 81.2 ps
+   * - ``clk`` insertion and skew
+     - 289.4 ps, 40.2 ps
+     -
+     - 192.2 ps, 37.3 ps
+   * - Views against the block's own timing, worst arc
+     - 2.4 ps
+     - 2.2 ps
+     - 2.0 ps
+
+Power at the workload is 55.9 mW at SS, against 52.2 mW for release 1.1,
+and the block's static drop is 1.887% at ``u_tag0`` with the same feed
+points as release 1.1. The chip grid carries the copies' current too, so a
+chip grid that held 1% with release 1.1 reads about 1.07% with the grade.
+The chip must analyse its grid again at the grade's current before it uses
+the grade; the block keeps its own drop under 1.9%.
+
 Estimates and what was not run
 ==============================
 

@@ -471,7 +471,32 @@ release 1.1 passes with 65 names of their own and 0 misses.
 Speed grade 1.0
 ===============
 
-FASTTBD
+Speed grade 1.0 is the routed ``ercolano_fast`` block of run ``fast-1``: the
+frozen RTL at 833 ps (1.2 GHz) in release 1.1's outline, with release 1.1's
+signal pins and M7 supply pins, so that the chip can place either grade in
+the same row. ``make signoff-fast`` built it from a clean clone of
+``92e4713`` in 2 h 5 min (detailed routing 57 min); the clone was brought to
+``60704af`` before its last-fix stage, and the files that changed are inputs
+of that stage alone. Sign-off with ``--record`` gave SIGNOFF PASS (28
+passed), and ``--release`` from a clean clone beside the working checkout at
+``2934387`` gave the verdict recorded in the run record *Speed grade: full
+run*. The own checks passed 8 of 8, and so did the drop-in check and the
+floorplan check.
+
+Setup at SS is +3.3 ps (``ref_tdata[11]`` into the walker), hold +19.6,
++18.6 and +8.9 ps at SS, TT and FF in both modes, and the flow's own report
+reads the same figures (picture ``runs/routed-fast.png``, run ``fast-1``). Power at the workload is 55.9 mW, and static IR
+drop 1.887% on VDD and 1.853% on VSS at ``u_tag0``, under the grade's 1.9%
+goal by 0.013 points. The power check needed the workload to run at the
+grade's period (``power.workload`` with ``+period_ns=0.833``), since the
+bench otherwise runs the first clock of the design file at 909 ps.
+
+The grade's weaknesses are its thin margins: +3.3 ps of setup on a port
+path and 0.013 points of IR drop. The last fix found nothing to do on the
+routed database (setup +4.6 ps, hold +8.9 ps as it read them), so its
+rounds were exercised only by the probe at global route. Its hook scripts
+repeat parts of the compact derivative's (``flow/fast/modes.tcl``, the
+flavour procedures of ``flow/fast/eco.tcl``).
 
 Known weaknesses
 ================

@@ -36,3 +36,4 @@ compact-3,compact-full.rst,compact part from a clean clone to views; sign-off an
 rebuild-3,rebuild.rst,make signoff from an empty build folder: releases 1.0 and 1.1 with views; sign-off and own checks of both,+24.2,0,+7.3,0,0,46003,6439.2,18.9,at 012f7cb; 3 h 24 min; exit 0; both databases the same bytes as release-11 signed off (1.0 4cd1ad6cb0e0; 1.1 dc0068b31b42); SIGNOFF PASS 29 (1.0) and 30 (1.1) with record passing; own checks 8 of 8 each
 fast-trial-1,fast-trials.rst,speed grade at global route,-3.4,-13.7,+13.6,0,,47418,6555.8,18.4,release 1.1's floorplan at 833 ps with the compact clock hook; synthesis at 833 ps gave release 1.0's netlist; the tree stage's database read -40.1 ps and -33.8 ps hold in a new session where its own session had reported +1.4 ps; ports -2.4 ps (ref_tvalid) and lane multiply -3.4 ps
 fast-trial-2,fast-trials.rst,speed grade at global route,+0.7,0,+14.0,0,,47872,6603.0,18.2,trial 1 with repair on the built tree in a session of its own (flow/fast/cts_repair.tcl); every family met; the last fix's probe on trial 1's global route kept hold at FF at +12.6 ps through 108 swaps
+fast-1,fast-full.rst,speed grade from a clean clone to views; sign-off and own checks,+3.3,0,+8.9,0,0,47872,6603.0,18.3,make signoff-fast at 92e4713 (brought to 60704af before the last fix); 2 h 5 min; sign-off failed on power until the workload ran at 833 ps; then SIGNOFF PASS 28 passed with --record; own checks 8 of 8; drop-in and floorplan checks passed; IR 1.887% (goal 1.9%)
