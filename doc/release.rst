@@ -479,8 +479,8 @@ the same row. ``make signoff-fast`` built it from a clean clone of
 ``60704af`` before its last-fix stage, and the files that changed are inputs
 of that stage alone. Sign-off with ``--record`` gave SIGNOFF PASS (28
 passed), and ``--release`` from a clean clone beside the working checkout at
-``2934387`` gave the verdict recorded in the run record *Speed grade: full
-run*. The own checks passed 8 of 8, and so did the drop-in check and the
+``2934387`` gave ``SIGNOFF PASS ercolano_fast: 30 passed``, with lock, goals
+and record passing. The own checks passed 8 of 8, and so did the drop-in check and the
 floorplan check.
 
 Setup at SS is +3.3 ps (``ref_tdata[11]`` into the walker), hold +19.6,

@@ -11,7 +11,9 @@ sign-off failed on power: the bench runs the workload at the first clock of
 the design file, 909 ps. With ``power.workload`` set to run it at 833 ps,
 ``signoff run --only power,ir,goals`` passed (55.89 mW, IR 1.887%), and
 ``signoff run --record`` on the same build gave ``SIGNOFF PASS
-ercolano_fast: 28 passed``.
+ercolano_fast: 28 passed``. ``signoff run --release`` from a clean clone of
+``2934387`` beside the working checkout, on the same build, gave ``SIGNOFF
+PASS ercolano_fast: 30 passed`` with lock, goals and record passing.
 
 The tree stage's database reproduced trial 2 (-40.1 ps setup and -33.8 ps
 hold before the repair in a new session), and global route read -0.4 ps
