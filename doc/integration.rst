@@ -624,7 +624,7 @@ arrives after the reset and before the configuration has landed is not
 written either, and it sets ``chain_early`` in ``ERRORS``. Software then
 clears the bit and sends that copy's bursts again.
 After a fabric reset alone, the copy keeps working with its old configuration
-while the registers read zero. Software holds the reference source, waits
+while the configuration registers read zero. Software holds the reference source, waits
 until ``STATUS`` bit 2 reads 0, and writes ``STRIPE``, ``WINDOW_X``,
 ``WINDOW_Y``, ``TILE_SHIFT`` and finally ``CTRL``.
 

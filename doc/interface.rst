@@ -50,7 +50,8 @@ the ``ahb_hreadyout`` register.
      -
      - south
      -
-     - fabric clock, 4.0 ns in ``func``, asynchronous to ``clk``
+     - fabric clock, 4.0 ns in ``func``, asynchronous to ``clk``, at any
+       ratio of the two periods
    * - ``rst_n``
      - 1
      - in
@@ -404,7 +405,8 @@ Loads during traffic
 Tables are normally loaded while the block is idle (``STATUS`` bit 2 low and
 no reference offered). A load that arrives while references are in flight is
 still written, and each data word written for this stripe while the core is
-busy sets ``busy_load``.
+busy sets ``busy_load``. For a word that enters ``chain_in`` within two cycles
+of the core becoming busy or idle, the order is free.
 
 A write into the shot table, the directory, the weights or the correction
 table clears every valid bit of the dose cache and leaves the LRU bits. A
@@ -604,6 +606,8 @@ An error event sets its bit in ``ERRORS``, and the bit stays set until
 software writes 1 to it. ``STATUS`` bits 0 and 1 do not wait for a snapshot.
 Bit 0 is the core's reset state through a two-flop synchronizer in ``hclk``,
 so a core reset shorter than three ``hclk`` cycles may not show in it.
+``STATUS`` bit 1 follows bit 0 at once, and bit 2, ``CORE_CONFIG`` and the
+counters one ``hclk`` cycle later.
 
 Resets
 ======
@@ -648,6 +652,9 @@ ports:
 * ``STATUS`` bit 0 reads 1, and ``STATUS`` bits 1 and 2, ``CORE_CONFIG``,
   ``HITS``, ``MISSES`` and ``SHOTS`` read 0, which are the core's own values
   in reset.
+* An error event that the core raised after its last snapshot before the
+  reset is lost. The error events of a snapshot that has already started
+  still arrive.
 
 When ``rst_n`` rises, the slave sends the whole configuration again, as its
 registers stand. Until that transfer has landed, ``ref_tready`` stays low and
@@ -663,9 +670,10 @@ Fabric reset alone
 ------------------
 
 While ``hresetn`` is low and ``rst_n`` is high, ``ahb_hreadyout`` is low, and
-``ahb_hresp`` stays 0. The registers return to their reset values. The core
-keeps its configuration and goes on working, so the streams and the chain
-are not affected.
+``ahb_hresp`` stays 0. The registers return to their reset values, except
+``STATUS`` bits 0 and 1, which go on showing the core's state, so bit 1 reads
+1 while the core holds its configuration. The core keeps its configuration and
+goes on working, so the streams and the chain are not affected.
 
 After the reset the core takes no transfer until software writes a
 configuration register, and that write sends all five registers as they then
@@ -789,10 +797,12 @@ Requests and resets
    * - An AHB-Lite write in the first cycle after ``hresetn`` rises
      - With ``ahb_hready`` driven from ``ahb_hreadyout``, as on a bus with
        the block alone, the address phase is held until ``ahb_hreadyout``
-       rises, and the write is then taken normally. An address phase that the
-       bus ends while the slave logic is still in reset is lost. Its data
-       phase ends with OKAY when ``ahb_hreadyout`` rises, a write changes
-       nothing and a read returns zero.
+       rises, and the write is then taken normally. On a shared bus the
+       first address phase that the slave takes is the one that the bus ends
+       at the edge at which ``ahb_hreadyout`` rises. One ended earlier, while
+       the slave logic is still in reset, is lost. Its data phase ends with
+       OKAY when ``ahb_hreadyout`` rises, a write changes nothing and a read
+       returns zero.
    * - A core reset during a configuration transfer
      - The transfer is abandoned. When the core leaves reset, the slave sends
        the whole configuration as its registers then stand.

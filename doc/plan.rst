@@ -104,22 +104,24 @@ A reset of one domain alone:
   field, because the core does not know its stripe before the configuration
   has landed.
 * Fabric reset (``hresetn`` low, ``rst_n`` high): the AHB-Lite registers
-  return to their reset values and ``ahb_hreadyout`` is low from the cycle
-  before the slave logic enters reset until the cycle after it leaves. The
-  core keeps its configuration and goes on working. A configuration transfer
-  that has started always completes, so the core ends with the configuration
-  it was being sent, never with the reset values. After that the core takes
-  no transfer from the slave until software writes a configuration register.
-  Counter snapshots and error events resume once the slave is out of reset.
-  Error events raised in the core while the slave is in reset are kept by the
-  core and delivered afterwards.
+  return to their reset values, except ``STATUS`` bits 0 and 1, which show the
+  core's state, and ``ahb_hreadyout`` is low from the cycle before the slave
+  logic enters reset until the cycle after it leaves. The core keeps its
+  configuration and goes on working. A configuration transfer that has started
+  always completes, so the core ends with the configuration it was being sent,
+  never with the reset values. After that the core takes no transfer from the
+  slave until software writes a configuration register. Counter snapshots and
+  error events resume once the slave is out of reset. Error events raised in
+  the core while the slave is in reset are kept by the core and delivered
+  afterwards.
 
 Field formats
 =============
 
-Bit numbers count from the least significant bit. Reserved bits are written
-as zero and ignored on input. Positions and offsets are in the writer's grid
-units and wrap modulo :math:`2^{24}`.
+Bit numbers count from the least significant bit. Reserved bits, and bits that
+no table of this section lists, are written as zero and ignored on input.
+Positions and offsets are in the writer's grid units and wrap modulo
+:math:`2^{24}`.
 
 Reference beat (``ref_tdata``)
 ------------------------------
@@ -362,7 +364,7 @@ open is ignored.
      - bits 31:0
    * - 3
      - weights
-     - ``16 * c + t`` for class ``c`` and tap ``t``
+     - 0 to 63, ``16 * c + t`` for class ``c`` and tap ``t``
      - bits 7:0
    * - 4
      - correction
@@ -502,6 +504,10 @@ timing.
      - product ``B * C``
    * - 6
      - rounded half up and saturated to 255
+
+The top's parameter ``LANES`` is 2 in every part. ``LANES`` = 1 is also
+supported, and a 64-shot miss then costs at most 88 cycles. No other value is
+supported.
 
 Emitter
 -------

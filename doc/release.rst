@@ -529,6 +529,8 @@ RTL, the bench and the SRAM models.
 * Mutant 30 of the draw with seed 13 survives. The lookup holds one
   placement fewer while ``shot_tready`` is low, a capacity that the
   specification does not give.
+* A build with ``LANES`` = 1, which the block plan allows, is not made by
+  the flow and not run by the bench or by CI.
 * The SRAMs are the platform's fake macros with typical timing only, so
   paths that touch them, their power and the IR drop at them are estimates.
 * No dynamic IR drop, electromigration or ATPG was run, and the scan chains
