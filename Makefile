@@ -633,11 +633,12 @@ ci-place-fast: fast-global
 early-fast:
 	signoff run signoff/ercolano_fast.toml --early $(FAST_GLOBAL_ODB) --out build/signoff-early-fast
 
-# Each part runs even when one before it failed, and the last line counts them. The bench, the proof and
-# synthesis come first; then release 1.0's placement, the compact one and the grade's run side by side, five
-# threads each, their output kept apart and shown after all three have ended. The drop-in check compares the
-# grade's pins with release 1.0's once both placements exist, and must fail on a pin moved by one track.
-CI_FIRST := bench formal-emitter synth
+# Each part runs even when one before it failed, and the last line counts them. The bench, the proof, the
+# four-state reset check on the RTL and synthesis come first; then release 1.0's placement, the compact one
+# and the grade's run side by side, five threads each, their output kept apart and shown after all three
+# have ended. The drop-in check compares the grade's pins with release 1.0's once both placements exist, and
+# must fail on a pin moved by one track.
+CI_FIRST := bench formal-emitter check-reset synth
 CI_BASE := ci-place "early EARLY_ODB=$(GLOBAL_ODB)" "check-floorplan CHECK_ODB=$(GLOBAL_ODB)"
 CI_COMPACT := ci-place-compact early-compact "check-floorplan CHECK_VARIANT=compact CHECK_ODB=$(COMPACT_GLOBAL_ODB)" \
 	check-floorplan-bad

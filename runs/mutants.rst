@@ -133,6 +133,73 @@ check can fail.
        specification, section *Where requests meet*).
      - ``test=fabric_reset``
 
+One-line fault outside the draws
+--------------------------------
+
+A one-line fault that no draw made passed every test of CI at commit
+``9ff35b6``: the fabric reset no longer clears the miss counter that the
+slave holds (``rtl/cax_cdc.sv``, line 307, ``snapshot_misses <= 32'd0;``
+taken out). ``MISSES`` then keeps its count from before the fabric reset
+until the first snapshot after it has arrived, where the interface
+specification (section *Fabric reset alone*) has it read 0.
+
+No run saw it. The bench's first reads after each fabric reset are of the
+configuration registers and ``ERRORS``, and it reads the counters only a
+snapshot time later, when a snapshot has written them again. After a fabric
+reset alone the core's counts are also those of the last snapshot before it
+unless the core counted during the reset, so an early read could not have
+told the values apart.
+
+The bench's files must equal their locked copies (sign-off check
+``lock``), so the test is in the project's four-state reset check instead
+(``make check-reset``, ``signoff/checks/reset_counters_tb.sv``), which CI
+now runs on the RTL. It runs test case ``dose`` in three rounds. In each,
+``HITS``, ``MISSES`` and ``SHOTS`` must first show the case's counts (4, 2
+and 42). Then a core reset falls and ends inside a fabric reset, so the
+counts since the last core reset are 0 and every read after the resets
+must give 0. Eleven reads, one of each register with the counters first,
+wait in their address phase across the release of ``hresetn``. At the
+nominal clocks the slave takes the first at the second ``hclk`` edge after
+its reset ends, and the first snapshot writes the counters at the third,
+so the first two reads show what the reset left. The counters take turns in
+front, so each is among the first two in two rounds. The counters are then
+read for 128 ``hclk`` cycles. The rounds release ``hresetn`` 0, 300 and 600
+ps after a ``clk`` edge.
+
+The sign-off configurations of all four parts carry the fault as
+``fabric_reset_misses`` (``signoff/faults/fabric_reset_misses.patch``), and
+``make check-reset`` must print ``FAIL reset`` on it. ``signoff run
+--only faults`` of each of the four configurations, each into a folder of
+its own, from the working checkout with the files of the commit that added
+the check, printed ``PASS faults 4 of 4 items passed``, with the item line::
+
+  fabric_reset_misses: the command exited with 2 and printed 'FAIL reset'
+
+The check's runs on copies of ``rtl/cax_cdc.sv`` with one line taken out
+(``python3 signoff/checks/reset_check.py --rtl ...``), from the same files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line taken out
+     - Reads wrong
+     - Where
+   * - none (the RTL)
+     - 0 of 231
+     -
+   * - 307, ``snapshot_misses <= 32'd0;``
+     - 2 of 231
+     - ``MISSES`` reads 2, first read of round 0 and second of round 1
+   * - 306, ``snapshot_hits <= 32'd0;``
+     - 2 of 231
+     - ``HITS`` reads 4, first read of round 1 and second of round 2
+   * - 308, ``snapshot_shots <= 32'd0;``
+     - 2 of 231
+     - ``SHOTS`` reads 42, second read of round 0 and first of round 2
+
+The check was run on the RTL only. It also runs on a netlist
+(``RESET_NETLIST``), which was not done for the new simulation.
+
 Survivors left open
 -------------------
 

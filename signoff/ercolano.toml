@@ -249,3 +249,10 @@ fails = "bench:run/test=held"
 name = "emitter_fill_hold"
 patch = "signoff/faults/emitter_fill_hold.patch"
 fails = "bench:run/test=cache"
+
+# A planted fault of the fabric reset: the project's four-state reset check must see MISSES keep its count.
+[[fault]]
+name = "fabric_reset_misses"
+patch = "signoff/faults/fabric_reset_misses.patch"
+command = "make check-reset"
+says = "FAIL reset"

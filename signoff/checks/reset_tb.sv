@@ -10,66 +10,16 @@ module reset_tb;
   // The resets reach the ports within five cycles of their clock.
   localparam int SETTLE_CYCLES = 5;
 
-  logic         clk = 1'b0;
-  logic         hclk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         hresetn = 1'b0;
-  logic [70:0]  chain_in = '0;
-  wire  [70:0]  chain_out;
-  wire          ref_tready;
-  wire  [191:0] shot_tdata;
-  wire  [23:0]  shot_tkeep;
-  wire          shot_tlast;
-  wire          shot_tvalid;
-  wire          ahb_hreadyout;
-  wire          ahb_hresp;
-  wire  [31:0]  ahb_hrdata;
-  wire  [7:0]   scan_out;
+  localparam bit HREADY_FROM_SLAVE = 1'b0;
+
+  // Every input idle: idle streams, an idle AHB-Lite bus, functional mode
+  `include "reset_dut.svh"
 
   integer clk_edges = 0;
   integer hclk_edges = 0;
   integer unknown = 0;
   integer checked = 0;
   logic   finished = 1'b0;
-
-  // Asynchronous clocks: hclk starts a third of a period late
-  always #(CLK_PERIOD / 2) clk = ~clk;
-  initial begin
-    #(HCLK_PERIOD / 3);
-    forever #(HCLK_PERIOD / 2) hclk = ~hclk;
-  end
-
-  // Every input driven: idle streams, an idle AHB-Lite bus, functional mode
-  ercolano dut (
-    .clk           (clk),
-    .hclk          (hclk),
-    .rst_n         (rst_n),
-    .hresetn       (hresetn),
-    .ref_tdata     (128'd0),
-    .ref_tvalid    (1'b0),
-    .ref_tready    (ref_tready),
-    .shot_tdata    (shot_tdata),
-    .shot_tkeep    (shot_tkeep),
-    .shot_tlast    (shot_tlast),
-    .shot_tvalid   (shot_tvalid),
-    .shot_tready   (1'b1),
-    .chain_in      (chain_in),
-    .chain_out     (chain_out),
-    .ahb_hsel      (1'b0),
-    .ahb_haddr     (12'd0),
-    .ahb_htrans    (2'd0),
-    .ahb_hwrite    (1'b0),
-    .ahb_hsize     (3'd2),
-    .ahb_hwdata    (32'd0),
-    .ahb_hready    (1'b1),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
-    .scan_in       (8'd0),
-    .scan_out      (scan_out)
-  );
 
   // Core outputs, sampled at the falling edge; the chain needs two edges of known chain_in.
   // Icarus 13 gave $isunknown as true for known values here, so the test is a reduction instead.
