@@ -531,6 +531,13 @@ RTL, the bench and the SRAM models.
   specification does not give.
 * A build with ``LANES`` = 1, which the block plan allows, is not made by
   the flow and not run by the bench or by CI.
+* The fabric reset's clears of ``STATUS`` bit 2 and of the ``CORE_CONFIG``
+  fields as the slave holds them (``rtl/cax_cdc.sv`` lines 302 to 305), and
+  of the error events just arrived (line 309), are each seen by no test:
+  with any one of them taken out, the twelve bench runs and ``make
+  check-reset`` still pass. Whether an output can show the last one was not
+  worked out. The four-state reset check catches the same fault on
+  ``HITS``, ``MISSES`` and ``SHOTS`` (lines 306 to 308).
 * The SRAMs are the platform's fake macros with typical timing only, so
   paths that touch them, their power and the IR drop at them are estimates.
 * No dynamic IR drop, electromigration or ATPG was run, and the scan chains

@@ -200,6 +200,15 @@ The check's runs on copies of ``rtl/cax_cdc.sv`` with one line taken out
 The check was run on the RTL only. It also runs on a netlist
 (``RESET_NETLIST``), which was not done for the new simulation.
 
+The same fault on the other registers that this reset clears is still seen
+by no test. With line 302 (``snapshot_busy``, ``STATUS`` bit 2), 303, 304
+or 305 (the ``enable``, stripe and tile shift of ``CORE_CONFIG``) or 309
+(``errors_arrived``) taken out, all twelve bench runs of ``design.json``
+passed in scratch Verilator builds, and the check above passed too:
+``CORE_CONFIG`` and ``STATUS`` are its fourth and fifth reads, after the
+first snapshot has written them. These are listed in the release note,
+section *Known weaknesses*.
+
 Survivors left open
 -------------------
 
